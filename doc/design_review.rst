@@ -1,0 +1,156 @@
+===========================
+Gallinule-LSU design review
+===========================
+
+The plan was reviewed before design work, from the requirements and the plan alone, by
+working concrete cases through it. Each finding below came with a failing case, and the
+plan was fixed where a fix is given. DR-13 to DR-17 come from the same review of the
+architecture after those fixes. Runs are named by the testbench's ``+test`` name. The
+fixes are part of *Gallinule-LSU specification* and *Gallinule-LSU interface*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-1
+     - A miss picks way 6 of a full set, which holds line X. Refill beat 0 writes the
+       banks while the tag still says X, so a load of X hits and returns the new line's
+       bytes, and a store to X that recorded way 6 later writes into the new line.
+     - high
+     - At the miss, the victim is invalidated in all three tag copies and every store
+       queue entry on it loses its hit. No refill beat writes a bank until every load that
+       read the old tag has passed stage 4.
+     - miss, pipeline model
+   * - DR-2
+     - A store to line X misses and records no way. A younger load misses X and X is
+       refilled before the store commits, so the refill lacks the store's bytes, and the
+       store later only goes through to the L2. Loads keep hitting the old bytes.
+     - high
+     - At the refill's tag write every entry on the line takes the new way, and a store to
+       a line with a miss in progress waits for that write. The L2 ordering rule fixes which
+       store-throughs a refill reflects.
+     - miss, message model
+   * - DR-3
+     - Both pipes miss X and X+16 in one cycle, or a load of X replays and misses again
+       before the refill. Two requests go out and X lands in two ways, so the next lookup
+       is two-hot.
+     - high
+     - Each miss is compared with both outstanding misses, with the other pipe's miss and
+       with tag writes to its set since its tag read. On a match the load replays and sends
+       nothing. The victim is never the other miss's way.
+     - miss, random (with the RTL assertion that a tag compare is at most one-hot)
+   * - DR-4
+     - A line-crossing load's second pass reads the page number of the next request. An
+       access at page offset 0xFF8 has bytes in a page with no page number. An 8-byte store
+       at offset 0x03C spans two sets with one hit way.
+     - high
+     - The second pass reuses the first pass's page number. No access crosses a page,
+       issue splits it, and one that does is logged as an error. A line-crossing store
+       makes a second tag pass and keeps a way for each line.
+     - cross
+   * - DR-5
+     - A younger load reads bank 2 just before an older store writes it and is released,
+       and the load's byte selects no longer see the store. Two partial stores to one
+       doubleword overlap their read-merge-writes and lose the first one's bytes.
+     - high
+     - An entry is released three cycles after its last bank write. A partial store's bank
+       read waits while an older write to the same row is in flight.
+     - forward, pipeline model
+   * - DR-6
+     - Miss id 0 for line X is outstanding at a core reset and the L2 keeps the refill.
+       After the reset a miss to Y reuses id 0, and X's beats are written as Y.
+     - high
+     - Outstanding ids survive a core reset as draining, their beats are accepted and
+       dropped, and a new miss takes only a free id. Both resets together clear them.
+     - reset_core
+   * - DR-7
+     - An upset in one copy of one way makes every load on that pipe and set replay
+       forever, leaves a store without an outcome, and spreads to all copies at the next
+       refill of the set.
+     - high
+     - A parity error in any copy invalidates the way in all three, is logged, and the
+       load replays and then misses. A store treats it as a miss, and every row
+       read-modify-write repairs bad ways. A register injects errors.
+     - parity
+   * - DR-8
+     - With every macro flush or at least 10 um from the next, a tag stack is 103.6 um and
+       a bank column 198 um tall, which together need 311.6 um of a 277 um core. Channels of
+       about 11 um get no taps.
+     - medium
+     - Macros abut within a stack, stacks stand 14 um apart or flush with an edge, and the
+       specification gives coordinates that fit.
+     - floorplan check in CI, placed run
+   * - DR-9
+     - With the block at depth 20 and dispatch built for 16, the wrap bit toggles at
+       different points on each side, and at depth 12 dispatch names entries that do not
+       exist.
+     - medium
+     - ``SQ_DEPTH`` is frozen with the outline, and the interface states the position
+       range, the wrap bit and the credit count.
+     - forward, trial synthesis record
+   * - DR-10
+     - A stream 8 bytes off a 16-byte boundary crosses a line on every fourth load, so it
+       reaches only 1.6 loads per cycle.
+     - medium
+     - The measured workload is the 16-byte-aligned stream, which reaches 2.0 by
+       arithmetic. The offset stream is reported as a known limit of one tag port per
+       pipe.
+     - workload
+   * - DR-11
+     - In scan shift the divider's gate is open on every edge, so a generated clock with
+       edges 1, 2 and 5 would have a 20 ns period against the 10 ns limit.
+     - medium
+     - In shift no generated clock is created, and the configuration registers are
+       timed on ``clk`` through the open gate.
+     - sign-off run in shift mode
+   * - DR-12
+     - The limit ``cells = 94000`` could be read as the planned size, admitting 141,000
+       cells in synthesis.
+     - not taken
+     - The limit is a ceiling at twice the planned size because synthesis settings alone
+       move the count by half. The planned size stays 47,000, and the count per unit is
+       recorded at the first synthesis.
+     - trial synthesis record
+   * - DR-13
+     - A store still in tag lookup misses an eviction or a refill of its set, then writes
+       the evicted line's way into the new line, or writes nothing for a line that was just
+       filled.
+     - high
+     - Each store in lookup, on both passes, is checked against tag writes to its set since
+       its tag read and repeats the lookup on a match.
+     - miss, random, pipeline model
+   * - DR-14
+     - An older partial store's read-merge-write finishes after a younger full-doubleword
+       store to the same doubleword and overwrites it with stale bytes.
+     - high
+     - Every bank access of a store waits while an older store's read-merge-write of the
+       same row is unfinished.
+     - forward, pipeline model
+   * - DR-15
+     - Two string pieces cannot carry a page-crossing load or store. The residue cannot
+       tell whose bytes it holds, and a store has no piece bit.
+     - high
+     - First and last pieces are marked, the last piece replays if the residue lacks its
+       first piece, and a page-crossing store is dispatched as two stores with their own
+       positions.
+     - cross
+   * - DR-16
+     - Two outstanding misses in one set get the same victim way, because a parity repair
+       left an invalid way that the other miss already holds, or because the round-robin
+       pointer was not stepped.
+     - high
+     - The other miss's way is excluded from the invalid-way choice and from the
+       round-robin choice, and the pointer steps past each victim it gives.
+     - parity, miss
+   * - DR-17
+     - A core reset comes before the L2 takes a miss request, the request is dropped, and
+       its id is never freed.
+     - high
+     - Acceptance is recorded per id. An unaccepted request stays valid across the core
+       reset until the L2 takes it, and its id then drains.
+     - reset_core, message model

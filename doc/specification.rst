@@ -1,0 +1,752 @@
+============================
+Gallinule-LSU specification
+============================
+
+Gallinule-LSU is one load-store unit slice of a big-endian server core. Each cycle it
+takes two loads and one store address from issue, keeps stores in a queue until they
+are written, and serves loads from a 32 KiB, 8-way, 64-set write-through data cache
+split into eight doubleword banks. Stores go through to the L2, and misses are filled
+from it in 64-byte lines. The block is built flat in ASAP7 at 900 MHz, with about
+47,000 standard cells and 22 SRAM macros, as the top module ``lsu``.
+
+What is seen at the ports and registers, including the cases where two requests meet
+on one address or resource, is specified in *Gallinule-LSU interface*. What the parent
+must provide is in *Gallinule-LSU integration notes*.
+
+Function
+========
+
+Each cycle the slice accepts:
+
+* two loads and one store address from issue, as valid with reject (64-bit base and
+  offset, size from 1 to 16 bytes at any alignment, an 8-bit tag, a store queue position
+  and a byte-reverse flag),
+* 128 bits of store data for any store in the queue,
+* a 40-bit real page number for each of the three pipes, one cycle after its address,
+* commit and flush from completion.
+
+It returns up to two 128-bit big-endian load results with their tags. Toward the L2 it
+sends miss requests and store-throughs with a byte mask, and it takes refills as two
+256-bit beats. Configuration and the parity error log sit on a 32-bit AXI4-Lite port.
+
+A load takes each byte from the youngest older store that covers it, and from the cache
+otherwise. A load that cannot finish is returned with replay, and issue sends it again.
+The cache does not allocate on a store miss. Every store is written through to the L2,
+and a store that hits also writes the cache.
+
+Throughput is two loads and one store address per cycle when the loads do not meet on a
+bank. Our measured workload is a unit-stride stream of 16-byte loads aligned to 16 bytes
+that hit in the cache, with one store per four loads. Two such loads use four banks per
+cycle and never meet, and the stores find free banks, so the stream reaches 2.0 loads per
+cycle by arithmetic against the specification's 1.8. A stream offset by 8 bytes crosses
+a line on every fourth load, and each crossing takes a second pass. Four loads then need
+five pipe slots, which caps that stream at 1.6 loads per cycle. This is a known limit of
+one tag port per pipe, and the testbench reports it beside the main figure.
+
+Load-to-use is at most 8 cycles, counted from the issue port register to the result port
+register, at every bank, without bank conflict or store wait. The stage count is fixed
+by this bound.
+
+Units and planned cells
+=======================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 35 15
+
+   * - Unit
+     - Modules
+     - Planned cells
+   * - Three address generators and the pipeline registers
+     - ``lsu_agen``, ``lsu_load_pipe``, ``lsu_store_pipe``
+     - 6,000
+   * - Tag lookup (one copy per pipe), bank arbiter, request and return crossbars
+     - ``lsu_tag_lookup``, ``lsu_bank_arbiter``, ``lsu_crossbar``
+     - 8,000
+   * - Two alignment funnels with residue registers
+     - ``lsu_funnel``
+     - 5,000
+   * - Store queue storage at 16 entries
+     - ``lsu_store_queue``
+     - 13,000
+   * - Byte forwarding for both load pipes
+     - ``lsu_forward``
+     - 10,000
+   * - Write path, miss and refill, configuration and error log
+     - ``lsu_write_path``, ``lsu_refill``, ``lsu_config``
+     - 5,000
+   * - Eight data banks
+     - ``lsu_data_bank``
+     - within the rows above
+   * - Wrappers
+     - ``lsu_sram_256x64``, ``lsu_sram_64x256``, ``lsu_clock_gate``,
+       ``lsu_clock_divider``
+     -
+   * - Total
+     -
+     - 47,000
+
+The store queue depth is the parameter ``SQ_DEPTH``, planned at 16 and allowed from 12 to
+20. It moves the size most, since storage and forwarding grow with it, and throughput
+does not depend on it. After the first synthesis we set it to the value whose cell count
+comes nearest 47,000, record the count per unit against the table above, and freeze it
+with the outline at RTL freeze. The port widths do not change with the depth, but the
+meaning of a queue position does (see *Gallinule-LSU interface*, section Store queue
+positions), so the parent is built for the same value.
+
+The sign-off limit ``cells = 94000`` is a ceiling at twice the planned size, because
+synthesis settings alone move the count by about half. The planned size stays 47,000.
+
+Memories
+========
+
+The cache holds 8 ways of 64 sets of 64-byte lines. The set index is address bits
+[11:6], which lie inside the 4 KiB page, so lookup starts from the virtual address before
+translation arrives.
+
+Bank ``b`` holds doubleword ``b`` (address bits [5:3]) of every line. Each bank is two
+``fakeram_256x64`` macros behind ``lsu_sram_256x64``, the first for ways 0 to 3 and the
+second for ways 4 to 7, addressed by row ``{set, way[1:0]}``. Sixteen macros hold the
+data.
+
+Each pipe has its own copy of the tags in two ``fakeram7_64x256`` macros behind
+``lsu_sram_64x256``, ways 0 to 3 and ways 4 to 7, addressed by the set. Six macros hold
+the three copies. A 64-bit way field is laid out as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bits
+     - Content
+   * - [39:0]
+     - Tag, the line's real page number
+   * - [40]
+     - Valid
+   * - [41]
+     - Even parity over [40:0]
+   * - [63:42]
+     - Zero
+
+Neither macro has byte write enables. A tag row is therefore always written whole, after
+a read of the same row, and the three copies are always written together with the same
+row. A store that covers a whole doubleword writes its bank directly, and one that covers
+part of it reads, merges and writes the bank row.
+
+The macros have typical-only Liberty views. Sign-off applies its 10% derate to them, and
+every timing figure in this document that rests on them is marked as an estimate. From
+those views the read access is 218 ps and the address setup 50 ps, so with the derate we
+plan on 240 ps and 55 ps (estimates).
+
+Load pipeline
+=============
+
+The issue port register captures a load at edge 0, and stage ``k`` ends at edge ``k``.
+The result port register captures the result at edge 8.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Stage
+     - Work
+   * - 1 agen
+     - 64-bit add, set index and bank mask from the low 12 bits, bank arbitration and the
+       reject decision (registered at edge 1), tag SRAM read launched, page-crossing check
+   * - 2 tag
+     - Tag rows out of the SRAMs, real page number from the translation port register,
+       8-way compare and parity check, forwarding compare on the page offset
+   * - 3 route
+     - Hit way encoded and steered through the request crossbar to the granted banks,
+       SRAM rows captured at edge 3, forwarding compare on the page number
+   * - 4 bank
+     - SRAM read, doubleword registered beside its bank
+   * - 5 return
+     - Return crossbar brings up to three doublewords (24 bytes) to the funnel, forwarding
+       byte selects settle
+   * - 6 merge
+     - Each byte taken from the youngest older store that covers it, else from the cache
+   * - 7 align
+     - Rotate to the first byte, byte reverse, residue merge
+   * - 8 result
+     - Result port register
+
+A stage boundary may move by one where placed timing asks for it, and the total stays at
+eight. The two known risks are stage 3, where the hit way must reach the farthest bank,
+and stages 5 and 6, where returns from three banks meet 16-entry forwarding. With the SRAM
+figures above, stage 4 leaves about 800 ps after the read, while stage 3 must fit the
+encode, the crossbar and up to 250 um of wire into about 1,020 ps (estimates).
+
+Bank arbitration
+----------------
+
+A load of up to 16 bytes touches at most three banks in one line. Arbitration in stage 1
+grants banks in this order:
+
+1. banks kept from the cycle before, for the second pass of a line-crossing load or the
+   write of a read-merge-write,
+2. a refill beat, which writes four banks (beat 0 banks 0 to 3, beat 1 banks 4 to 7),
+3. the write path, once it has waited four cycles for a bank,
+4. new loads, pipe 0 before pipe 1,
+5. the write path otherwise.
+
+A new load that loses any of its banks is rejected. Two loads that need one bank always
+meet, even on the same doubleword, because the way and so the row are not known until
+stage 3. Pipe 0 wins over pipe 1 whatever their ages. A fixed order keeps a tag compare
+out of stage 1, and a rejected load only waits for issue to send it again. Refill beats and the write path
+cannot starve, because a bank they wait for is refused to new loads, and a second pass
+only follows a new load.
+
+Line-crossing accesses
+----------------------
+
+A load whose bytes run past the end of its line makes a second pass for the bytes in the
+next line. The second pass takes the stage 1 slot of the next cycle on the same pipe, so
+the request presented in the cycle after a line-crossing access on that pipe is rejected.
+It reuses the page number that the first pass captured, because by then the translation
+port register holds the next request's. The funnel keeps the first pass's bytes in its
+residue register and merges them with the second pass's bytes. The result comes one cycle
+later than for a single pass and is outside the 8-cycle bound.
+
+A line-crossing store also makes a second tag pass and keeps a hit way for each of the two
+lines. The next store request is rejected in the same way.
+
+Split accesses and the residue register
+---------------------------------------
+
+No access may cross a 4 KiB page, since there is one page number per access. Issue splits
+such a load into a first piece and a last piece on the same pipe with the same tag, and a
+page-crossing store into two ordinary stores with separate positions and data. Stage 1
+checks each access, and one that crosses a page is logged as an error and returned with
+replay (a load) or kept with an empty byte mask (a store).
+
+A first piece leaves its bytes and its tag in the funnel's residue register and returns
+no result. The last piece merges them as the more significant bytes. The residue is
+overwritten by a later first piece or line-crossing access on that pipe, cleared by a
+flush that kills its tag and by a core reset, and not filled by a first piece that
+replays. A last piece that does not find a first piece with its tag returns replay, and
+issue then sends both pieces again.
+
+Store pipe and store queue
+==========================
+
+The store pipe runs stages 1 and 2 as the load pipe does, on the store tag copy, and writes
+a record into the store queue at the end of stage 2. It never uses a bank. A line-crossing
+store writes a second record from its second pass. The entry's address, size and byte
+mask are valid for forwarding from the first record, and the second pass or a repeated
+lookup changes only the entry's hit and way.
+
+A store in tag lookup is checked, on both passes, against the tag writes to its set
+since its tag read (victim invalidation, refill tag write or parity repair). On a match it
+repeats the lookup, so it never records a way that has just been evicted or misses a line
+that has just been filled. The store pipe rejects new store requests while it repeats a
+lookup.
+
+Each entry holds:
+
+* the physical address, the tag and the byte-reverse flag,
+* a 32-bit lane mask over two 16-byte blocks,
+* 16 data bytes,
+* a hit bit and a way for each of the (at most two) lines the store touches,
+* state bits for address valid, data valid, committed and written.
+
+Data bytes are kept in address lanes (lane ``k`` holds the byte whose address ends in
+``k``), so forwarding needs no rotation per entry. Data that arrives before its address is
+kept as received, and one shared rotator moves it into lanes when the address arrives.
+The store address and store data arriving separately follow the XiangShan store queue
+(class ``StoreQueue``, its separate store address and store data inputs).
+
+Forwarding
+----------
+
+A load's older stores are the entries from the queue head up to its ``sqid``. This
+age mask splits in two where the queue wraps, as in the XiangShan store queue (class
+``StoreQueue``, the forward query, where the mask is formed differently when the pointer
+flags differ). Each byte takes the youngest older entry whose lane mask covers it, else
+the cache. Stage 2 compares the page offsets and stage 3 the page numbers, the byte
+selects settle in stage 5, and the bytes are merged in stage 6.
+
+A load returns replay when the youngest older store covering one of its bytes has no data
+yet, or when any older store has no address yet. A store kept with an empty byte mask
+covers no byte.
+
+Write path
+==========
+
+The write path takes committed entries from the head in order, and several may be in
+flight. For each store it:
+
+1. waits while a miss is in progress on one of its lines (draining ids aside), until that
+   miss's refill has written its tag,
+2. writes each doubleword of each line that it hits (up to three doublewords, and two
+   lines when it crosses one), directly for a full doubleword and by read, merge and
+   write for a partial one,
+3. sends one store-through per 16-byte block that it touches, the lower block first,
+4. releases the entry once its store-throughs have been accepted and three cycles have
+   passed since its last bank write, and pulses ``iss_sq_free``.
+
+Every bank access of a store, full or partial, waits while an older store's read, merge
+and write of the same bank row is unfinished. Writes to one doubleword are therefore made
+in queue order, and a younger full store is never overwritten by an older partial one.
+
+The entry stays in the queue and keeps forwarding until its release. A younger load that
+read the bank before the write still finds the store in the queue when its byte selects
+settle, which is why the release waits three cycles after the last write. Holding an
+entry until its bank write completes follows the XiangShan store queue (class
+``StoreQueue``, the delayed dequeue after the store buffer write).
+
+A store whose hit was cleared by an eviction writes no bank and only goes through to the
+L2. A store with an empty byte mask writes nothing, sends nothing and is released.
+
+Miss, refill and tag maintenance
+================================
+
+A load that misses first checks its line against both outstanding misses and against a
+miss on the other pipe in the same cycle, and its set against tag writes since its tag
+read. On a match it sends nothing. When both pipes miss in one set in the same cycle, only
+pipe 0's miss goes ahead. When both miss ids are taken, nothing is sent. Otherwise the
+miss:
+
+1. takes a free miss id,
+2. reserves a victim way, the lowest invalid way not held by the other miss, else the
+   set's round-robin pointer, skipping the way that the other miss holds,
+3. steps that set's pointer past the victim when the victim came from the pointer,
+4. invalidates the victim in all three tag copies by a row read-modify-write, and clears
+   the hit of each store queue entry on that set and way,
+5. sends the miss request once no store-through to that line is valid and unaccepted on
+   the L2 port.
+
+The load itself returns replay in all these cases. The round-robin pointers are 3 bits per set
+and are cleared by the core reset.
+
+A refill beat writes its four banks in one cycle, and no beat writes a bank until four
+cycles after the victim's invalidation, so every load that read the old tag has passed
+stage 4. After beat 1 has been written, the refill reads the tag row and writes it back in
+all three copies with the new tag valid in the victim way, within six cycles after beat 1
+was accepted. At that tag write, each store queue entry on the refilled line takes the
+new way, so a store that missed earlier is still written into the line.
+
+Every tag row read-modify-write (victim invalidation, refill and parity repair) reads the
+row from all three copies, writes the same row back to all three, and writes each way
+that fails parity in any copy as invalid. The tag ports of all pipes are busy during it,
+and requests that would read the tags in those cycles are rejected.
+
+Parity
+------
+
+A lookup checks the parity of all eight ways of its row in its copy. On an error the
+way is invalidated in all three copies, the error is logged, and the load returns replay. On
+the next try it misses and is refilled, and no data is lost because the cache is
+write-through. A store that sees a parity error is treated as a miss. A refill's row read
+repairs and logs bad ways in the same way.
+
+The configuration port can invert the parity bit of one copy in the next tag write, so the
+testbench injects errors through the port. The register and log formats are in
+*Gallinule-LSU interface*, section Register map.
+
+Configuration and error log
+---------------------------
+
+The registers and the error log sit in the ``cfg_clk`` domain. Error events from the core
+are collected in a core-domain register and taken at the next ``cfg_clk`` edge, so none is
+lost. The parity inject request crosses the other way and is applied by the core to the
+next tag write. Both crossings are synchronous and are timed as such, with no exception.
+
+Clocks and reset
+================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 18 54
+
+   * - Clock
+     - Mode
+     - Period
+     - Source
+   * - ``clk``
+     - ``func``
+     - 1.111 ns
+     - Port ``clk``, 900 MHz
+   * - ``cfg_clk``
+     - ``func``
+     - 2.222 ns
+     - Generated on the divider's clock gate output, ``clk`` edges 1, 2 and 5
+   * - ``clk``
+     - ``shift``
+     - 10 ns
+     - Port ``clk``, 100 MHz scan shift
+   * - ``cfg_clk``
+     - ``shift``
+     -
+     - Not created, the gate passes ``clk``
+
+``cfg_clk`` is ``clk`` gated on alternate cycles by an integrated clock gate in
+``lsu_clock_divider``. Its enable is ``div_phase`` registered once (``phase_q``). The
+gate's latch is open while ``clk`` is low, so a ``clk`` rising edge passes exactly when
+``phase_q`` was 1 in the cycle that it ends. The parent toggles ``div_phase`` every core
+cycle from its own divider, which keeps our ``cfg_clk`` edges on the same ``clk`` edges
+as its AXI4-Lite master, and no reset is needed to keep the divider in phase.
+
+In ``func`` the generated clock rises on ``clk`` edge 1, falls on edge 2 and rises again on
+edge 5. It is high for half a core cycle out of two, and every ``cfg_clk`` edge is a ``clk``
+edge, so paths between the domains are timed as synchronous with one core period. Which
+of the two alternate ``clk`` rising edges carries ``cfg_clk`` is set by ``div_phase`` at
+run time. The analysis holds for either, because the two cases differ only by a shift of
+one whole ``clk`` period. ``phase_q`` itself (``cfg_tick``) marks the core cycles that
+end on a ``cfg_clk`` edge for the event crossing.
+
+In ``shift`` the gate's test enable (``scan_en``) holds it open, so the gate passes every
+``clk`` edge. We create no generated clock there, and the configuration registers are
+timed on ``clk`` through the gate at the 10 ns shift period. Edges 1, 2 and 5 would give
+20 ns there, against the 10 ns of the shift limits.
+
+Clock gates (the kit's ICG behind ``lsu_clock_gate``) enable pipeline registers by their
+valid bits, store queue entries by their write enables, and bank output registers by their
+reads. ``scan_en`` opens all of them.
+
+Insertion delay at the registers must stay within 350 ps on ``clk`` and 420 ps on
+``cfg_clk``, with 80 ps of skew. The issue queue, register file and L2 slice are built to
+the same insertion, so port registers line up. We detach the SRAM clock pins before the
+tree is built, hang them on the register tree afterwards, and bring them to the same
+insertion as the port registers. Timing at the SRAM clock pins rests on their
+typical-only views, so figures there are estimates. The clock is routed on M5 to M7.
+
+Both resets are synchronous and active low. ``rst_n`` resets the core domain and is
+followed by a 64-cycle walk that invalidates all tag rows in the three copies. It leaves
+the outstanding miss ids draining, and a miss request or store-through already valid on
+the L2 port stays valid until accepted. ``cfg_rst_n`` resets the configuration registers
+and the error log, and is registered on ``cfg_clk`` before the core domain uses it. A
+draining id becomes free when its last beat has come, and only a period with both resets
+low together frees it earlier. The port behaviour of each
+reset is in *Gallinule-LSU interface*, section Resets.
+
+There are no multicycle or false paths inside a clock. ``scan_en`` is held at 0 by case
+analysis in ``func``, with that reason written beside it in the constraints.
+
+Floorplan
+=========
+
+The outline is a 2:3 rectangle whose long edge faces west toward the register file, sized
+for 53% utilization (standard cells, taps and macros over the core) and fixed at RTL
+freeze. The floorplan script computes it from the synthesized netlist, counting every flop
+at the area of its scan twin, until the outline is frozen. Until the first synthesis we
+size it from our estimate of about 6,500 um2 of standard cells after scan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 22 42
+
+   * - Quantity
+     - Value
+     - Derivation
+   * - Data SRAM area
+     - 11,235.8 um2
+     - 16 x 16.72 x 42 um
+   * - Tag SRAM area
+     - 9,336.6 um2
+     - 6 x 33.25 x 46.8 um
+   * - Macro area
+     - 20,572.4 um2
+     - sum of the two
+   * - Core area
+     - 51,080 um2
+     - (20,572 + 6,500) / 0.53
+   * - Core width (north edge)
+     - 184.57 um
+     - square root of (51,080 / 1.5) = 184.54, rounded up to 3,418 sites of 0.054 um
+   * - Core height (west edge)
+     - 277.02 um
+     - 1.5 x 184.54 = 276.80, rounded up to 1,026 rows of 0.27 um
+   * - Utilization
+     - 52.9%
+     - 27,072 / (184.57 x 277.02)
+   * - Die margin
+     - 2.16 um
+     - 40 sites or 8 rows on each side, for the pins
+   * - Tag stack
+     - 33.25 x 93.6 um
+     - two macros abutted
+   * - Bank column
+     - 16.72 x 168 um
+     - four macros abutted
+
+Macro placement
+---------------
+
+The macros sit in the east, and the logic that talks to issue and results fills a band
+along the west edge. The figures below are for the estimated outline, and the macro script
+recomputes them from the real one.
+
+* The logic band is 50 um wide along the west edge and holds the issue and result port
+  registers, the address generators, the store queue, forwarding and the funnels.
+* The three tag stacks stand flush with the north edge, from y = 183.4 um, with their pins
+  (left edge, M4) facing west. From the west they hold load pipe 0, load pipe 1 and the
+  store pipe. The first stands at x = 50 um facing the logic band, the third is flush with
+  the east edge at x = 151.32 um, and the second halves the space between them at
+  x = 100.66 um, which leaves two channels of 17.41 um.
+* The four bank columns stand flush with the south edge at x = 50 (MY), 80.72, 111.44
+  (MY) and 142.16 um. A pair of columns holds four banks, one per row of 42 um, and the
+  mirrored column faces the 14 um channel of its pair, where the bank logic sits. The
+  arbiter and crossbars sit in the 14 um channel between the pairs.
+* The L2 logic fills the band of 25.69 um between the last bank column and the east edge.
+* The configuration block sits along the south edge beside the scan ports.
+* Macros abut within a stack, stacks stand at least 14 um apart or flush with a core
+  edge, and the macros are on track in R0 or MY only. We keep 14 um because rows in a
+  narrower channel, after the row halo beside each macro, are too short to receive taps,
+  and sign-off wants every cell within 30 um of a tap.
+
+The fit is tight in both directions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Direction
+     - Sum
+     - Against the core
+   * - Vertical, banks below tags
+     - 168 + 14 + 93.6 = 275.6 um
+     - 1.42 um spare of 277.02, so the gap is 15.42 um
+   * - Horizontal, bank row
+     - 50 + 4 x 16.72 + 3 x 14 = 158.88 um
+     - 25.69 um left for the L2 band
+   * - Horizontal, tag row
+     - 50 + 3 x 33.25 + 2 x 14 = 177.75 um
+     - 6.82 um spare, shared by the two tag channels
+
+The arrangement therefore needs a core at least 275.6 um high, which at 2:3 and 53% means
+at least 6,265 um2 of standard cells after scan. If the first synthesis comes in below
+that, for example at a depth of 12, this arrangement does not fit the outline and the
+floorplan must be redrawn before the outline is frozen. The macro script stops with an
+error when a channel, the L2 band or the gap between banks and tags falls under 14 um,
+and the floorplan check in CI holds the placed design to these rules.
+
+Distances
+---------
+
+The hit way must reach the farthest bank in stage 3. The address, enable and clock pins of
+a bank SRAM lie at the top of its left edge (38 to 42 um above its origin), and its read
+data at the bottom. Each tag compare sits beside the read data pins of its stack, which
+face west, so pipe 0's compare lies in the logic band and pipe 1's in the first tag
+channel.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 20 36
+
+   * - Path
+     - Length
+     - Derivation
+   * - Middle of the crossbar channel to a top-row bank in an outer column
+     - about 119 um
+     - 37.7 um across, 81 um up
+   * - Pipe 1 compare to a bottom-row bank of the far pair
+     - about 200 um
+     - 50 um across, 151 um down
+   * - Pipe 0 compare to a bottom-row bank of the far pair
+     - about 250 um
+     - 97 um across, 151 um down
+   * - Bottom-row bank register of the far pair to the middle of the logic band (stage 5)
+     - about 215 um
+     - 85 um across, 130 um up
+
+The worst stage 3 wire is therefore about 250 um, not the 120 um from the crossbar alone.
+On M6 with the flow's layer figures (about 12 ohm and 0.18 fF per um) it is about 65 ps
+unbuffered, a small share of the stage, so the risk in stage 3 stays the logic depth of
+the encode and the crossbar (estimate).
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 50 12 24
+
+   * - Edge
+     - Groups
+     - Pins
+     - Edge length per pin
+   * - West
+     - issue, store data, results, ``iss_sq_free``, with ``clk`` and ``rst_n`` at the
+       middle
+     - 865
+     - 0.32 um
+   * - North
+     - translation, completion
+     - 142
+     - 1.30 um
+   * - East
+     - L2
+     - 502
+     - 0.55 um
+   * - South
+     - AXI4-Lite, ``cfg_rst_n``, ``div_phase``, scan
+     - 125
+     - 1.48 um
+
+Pins on the west and east edges are on M4 and those on the north and south edges on M5, at
+a track pitch of 0.048 um, so even the west edge uses one track in seven. The tag stacks
+block M1 to M4 only, so the north pins above them stay reachable on M5. The store pipe's
+tag stack is flush with the east edge, though, and blocks M4 along its top 94 um. The L2
+pins therefore keep below y = 183 um, at 0.36 um per pin.
+
+Clock entry
+-----------
+
+``clk`` enters at the middle of the west edge. For a point on the west edge the farthest
+core corner is the full width away plus the larger of the two distances along the edge, so
+the middle gives the shortest worst case, 184.6 + 138.5 = 323 um. A point at the middle of
+the north or south edge would give 369 um. Against the 350 ps insertion cap that leaves
+about 1.08 ps per um of path, buffers included. On M6 and M7 the trunk wire alone to the
+far corner is about 110 ps unbuffered by the flow's layer figures (estimate), which leaves
+about 240 ps for buffer levels, the clock gates and the leaf nets. The clock tree run gives
+the measured insertion, and the project's insertion report gives it per clock at the port
+registers.
+
+Power
+=====
+
+Standard-cell rails run on M1 and M2 along the rows. The mesh is on M9 (vertical), with M8
+(horizontal) only over the SRAMs, and it is tied down to the rails and to the SRAMs' M4
+supply pins by via stacks. No supply strap runs on M3 to M7, which are left to signals,
+and the M9 straps are the block's supply pins.
+
+Static drop must stay within 3% of the supply on each net at the typical corner (0.7 V),
+which is 21 mV, with 4 mW assumed for each SRAM. The SRAMs draw 88 mW, or 126 mA, and the
+logic's share comes from the workload run on the final netlist.
+
+* M9 straps come in sets of one VDD and one VSS strap, 1.6 um wide and 2 um apart, so a
+  set is 5.2 um wide. Over the bank region one set is centred on each bank column and on
+  each channel between columns, 15.36 um apart for the planned columns, so each
+  16.72 um-wide bank SRAM has a full strap of each net across it. The straps run the full
+  height, so the tag SRAMs above are crossed as well.
+* One strap crosses the 55 supply stripes of its net on a bank SRAM. With the flow's via
+  figures (46 ohm for a single-cut stack from M9 to M4) the 5.7 mA of one SRAM drops at
+  most about 5 mV in its vias (estimate).
+* Over the logic bands the sets are at most 25 um apart. A rail fed from both ends drops
+  ``j r L^2 / 8``. With M1 and M2 in parallel at about 28 ohm per um (the flow's layer
+  figures, an estimate), half the budget on the rails allows 12.5 uW per um2 of rows at a
+  25 um pitch, and 3.1 uW per um2 at 50 um. The west band carries the address generators,
+  the store queue, forwarding and the funnels, about 70% of the cells in under half of the
+  free area, which is why we do not go wider.
+* A rail stack from M2 to M9 carries only its cells' current, so it has one cut per level,
+  which keeps its pads on M3 to M7 small.
+* M8 straps, 10.5 um apart, run only over the SRAMs, because an M8 strap over cell rows
+  would block the stacks of the other net's rails beneath it.
+
+The block is a leaf of the chip's grid, and the parent budgets its own drop to our M9
+pins separately. The sign-off run gives the measured drop.
+
+Scan
+====
+
+Every flop is a scan flop, in eight chains whose lengths differ by at most 10% (the
+longest at most 1.1 times the shortest). The chains are stitched after placement by
+location, and the ports ``scan_en``, ``scan_in[7:0]`` and ``scan_out[7:0]`` are declared
+in the RTL with ``scan_out`` tied low there. The SRAMs are not on the chains. The flops on
+``cfg_clk`` are placed at the end of their chains, and a chain that passes from ``cfg_clk``
+to ``clk`` flops does so through a lockup latch. Shift runs at 100 MHz with 40% of the
+period for the scan ports. The project's scan shift simulation passes a pattern through
+every chain.
+
+Verification
+============
+
+The specification, the reference model and the message and pipeline models come before
+the RTL. The testbench is self-checking, is written from this document and
+*Gallinule-LSU interface* by a different author than the RTL, and keeps the parent's
+obligations of *Gallinule-LSU integration notes*.
+
+Reference model
+---------------
+
+The reference model is a SystemVerilog class used by the testbench's scoreboard. It holds
+the byte memory as the L2 sees it, the cache's lines with the victim rule above, the store
+queue with positions, addresses, data and commit state, and the error log. It predicts
+each result byte from the youngest older store that covers it, else from memory, and it
+decides where the interface allows a reject or a replay. The testbench also models the L2
+(refills from its memory under the ordering rule), the AXI4-Lite master and the issue,
+dispatch and completion side.
+
+Protocol models
+---------------
+
+Two Murphi models check the protocols before the RTL is written. The message model holds
+the L2 messages (miss request, two refill beats, store-through), and a message that a
+state does not expect is an error. The pipeline model follows the store queue pipeline
+cycle by cycle with its tables (address and data arrival, forwarding, commit, flush, bank
+write, refill) and only the stalls and bypasses stated here. Both check data, order and
+deadlock at two queue entries and two lines in one set, so victim reuse and duplicate
+misses are reachable. ``make model`` runs them outside CI. A model that runs past five
+minutes is cut down, and section Protocol model results says what it leaves out. Each
+counterexample becomes a directed test in one of the runs below.
+
+Testbench runs
+--------------
+
+The testbench has eleven runs, named by ``+test``, and together they stay under 40
+seconds. Each ends with ``BENCH PASS`` and has a watchdog.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Run
+     - Content
+   * - workload
+     - The aligned stream above, hitting, with one store per four loads. Prints
+       ``FIGURE loads_per_cycle X`` and gives the activity for power. Also measures the
+       stream offset by 8 bytes and prints it as ``FIGURE offset_loads_per_cycle X``.
+   * - latency
+     - One load at each of the eight banks with no conflict or store wait. Prints
+       ``FIGURE load_to_use_cycles N``, the worst over the banks, counted in edges from the
+       issue port register's capture to the result port register's capture (a load
+       presented in cycle n with its result in cycle n+9 counts 8).
+   * - forward
+     - Forwarding byte by byte from several stores, data or address not yet arrived, a
+       younger store, the wrap bit and a full queue, partial and full stores to one
+       doubleword in both orders, and a load racing an older store's bank write.
+   * - cross
+     - Line-crossing loads and stores with a different page number on the next request,
+       split pieces with the residue kept and overwritten, and page-crossing errors.
+   * - miss
+     - Misses and refills, victim choice, two misses to one line (same cycle and replay
+       before the refill) and to one set, no free miss id, a store miss followed by a load
+       miss of its line before commit, a store in lookup during an eviction, and the
+       store-through ordering rule.
+   * - commit_flush
+     - Commit and flush in one cycle, a flush with loads in flight and tags wrapping, a
+       residue killed by a flush, and the credit count.
+   * - reset_core
+     - ``rst_n`` alone in mid-traffic with a miss request not yet accepted, a refill in
+       flight and a store-through pending, the rejected first cycle, the first cycle taken
+       after the walk, and draining ids.
+   * - reset_cfg
+     - ``cfg_rst_n`` alone in mid-traffic with error events arriving, AXI outputs low
+       during it, and an access in the first ``cfg_clk`` cycle after it.
+   * - parity
+     - Injection into each copy in turn, logging, repair, overflow and the count.
+   * - config
+     - Register map, unmapped addresses, writes with address and data in either order,
+       byte strobes, and the ``div_phase`` alignment.
+   * - random
+     - A constrained random mix of all traffic under the parent's rules.
+
+The RTL also carries assertions that hold in all runs, among them that a tag compare is
+at most one-hot. The testbench asserts that its issue model sends no
+page-crossing access outside the deliberate error cases of the cross run.
+
+Checks outside sign-off
+-----------------------
+
+The project's own scripts cover what sign-off does not measure: the scan shift simulation
+through every chain, a four-state simulation in which no control output is unknown after
+reset, the insertion delay per clock at the port registers and its skew, the Vt mix (SLVT
+at most 32% of cells), utilization, and the placed design against this floorplan (pin
+edges, keep-outs, macro orientation, chain balance and routing layers).
+
+Protocol model results
+======================
+
+This section describes the message model and the pipeline model, the decisions their
+writer had to make, what they check, what they leave out and what they found.
