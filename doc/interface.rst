@@ -767,9 +767,9 @@ follows every ``clk`` edge.
   ``cfg_rvalid`` and ``cfg_rresp`` until ``cfg_rready`` is seen. A read whose address is
   taken at the same edge as a write to that register returns the value before the
   write.
-* Address bits [1:0] are ignored, so addresses 0x000 to 0x00F reach the four registers
-  and answer OKAY. Every other address answers SLVERR, with no effect on a write and data
-  0 on a read.
+* Only the four word addresses 0x000, 0x004, 0x008 and 0x00C answer OKAY. Every other
+  address, including one that is not a multiple of four, answers SLVERR, with no effect
+  on a write and data 0 on a read.
 * Every writable bit is in byte 0, so a write with ``cfg_wstrb[0]`` low changes nothing.
   Writes to read-only registers answer OKAY and change nothing. Unused bits read 0.
 

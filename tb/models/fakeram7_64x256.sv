@@ -10,8 +10,14 @@ module fakeram7_64x256 (
 
   logic [255:0] mem [0:63];
 
+  // An unknown enable, write or address may have written any row, so the whole array becomes unknown.
   always_ff @(posedge clk) begin
-    if (ce_in) begin
+    if ($isunknown(ce_in) || (ce_in && $isunknown({we_in, addr_in}))) begin
+      for (int row = 0; row < 64; row++)
+        mem[row] <= 'x;
+      rd_out <= 'x;
+    end
+    else if (ce_in) begin
       if (we_in)
         mem[addr_in] <= wd_in;
       rd_out <= mem[addr_in];

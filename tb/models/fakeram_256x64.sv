@@ -10,8 +10,14 @@ module fakeram_256x64 (
 
   logic [63:0] mem [0:255];
 
+  // An unknown enable, write or address may have written any row, so the whole array becomes unknown.
   always_ff @(posedge clk) begin
-    if (ce_in) begin
+    if ($isunknown(ce_in) || (ce_in && $isunknown({we_in, addr_in}))) begin
+      for (int row = 0; row < 256; row++)
+        mem[row] <= 'x;
+      rd_out <= 'x;
+    end
+    else if (ce_in) begin
       if (we_in)
         mem[addr_in] <= wd_in;
       rd_out <= mem[addr_in];
