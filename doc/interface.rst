@@ -967,8 +967,9 @@ A third miss
 
 A parity error in one copy
    The way is invalidated in all three copies and one event is logged, and the load
-   returns replay. Its next try misses and is refilled. A store that sees the error is
-   treated as a miss, so it writes no bank and goes through to the L2. The other pipes do
+   returns replay. Its next try misses and is refilled. A store that sees the error keeps
+   its hit if another, good way holds its line, and is otherwise a miss, which writes no
+   bank and goes through to the L2. The other pipes do
    not see the error, because their copies are good, and the way is invalid for them after
    the repair.
 

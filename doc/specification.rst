@@ -283,7 +283,8 @@ flight. For each store it:
    write for a partial one,
 3. sends one store-through per 16-byte block that it touches, the lower block first,
 4. releases the entry once its store-throughs have been accepted and three cycles have
-   passed since its last bank write, and pulses ``iss_sq_free``.
+   passed since its last bank write, and pulses ``iss_sq_free``. A store that writes no
+   bank is held as long after the write path passes it, for the same younger loads.
 
 Every bank access of a store, full or partial, waits while an older store's read, merge
 and write of the same bank row is unfinished. Writes to one doubleword are therefore made
@@ -337,8 +338,10 @@ Parity
 A lookup checks the parity of all eight ways of its row in its copy. On an error the
 way is invalidated in all three copies, the error is logged, and the load returns replay. On
 the next try it misses and is refilled, and no data is lost because the cache is
-write-through. A store that sees a parity error is treated as a miss. A refill's row read
-repairs and logs bad ways in the same way.
+write-through. A store that sees a parity error on another way keeps its hit on the good
+way, and the bad way is repaired as for a load. Only when no good way holds its line is
+the store a miss. A refill's row read repairs and logs bad ways in the same way, in the
+half row that it writes.
 
 The configuration port can invert the parity bit of one copy in the next tag write, so the
 testbench injects errors through the port. The register and log formats are in
@@ -748,5 +751,281 @@ edges, keep-outs, macro orientation, chain balance and routing layers).
 Protocol model results
 ======================
 
-This section describes the message model and the pipeline model, the decisions their
-writer had to make, what they check, what they leave out and what they found.
+We checked the L2 messages and the store queue pipeline with two Murphi models in
+``model/`` before the RTL. ``make model`` runs every configuration below with two threads
+and fails on an error, on a run longer than five minutes and on a log without "No error
+found.". ``make model-faults`` builds each deliberate fault and passes only when every one
+of them is caught by the property that it breaks, with one thread, so that the trace is a
+shortest one. Both targets run outside CI and need the ``rumur`` package.
+
+Message model
+-------------
+
+``l2_messages.m`` holds two lines of two bytes, the two miss ids, the miss request, the
+store-through and the refill beat on the L2 port, and the L2's service of each id. A beat
+for an id with no accepted request, beats out of order, a beat for a line that is not being
+filled and a request on an id still being served are errors. The model checks that a valid
+line holds every store taken, that the L2 lags only by the store-through in flight, that an
+id serves one line, and that every miss id frees (liveness).
+
+Pipeline model
+--------------
+
+``store_queue_pipeline.m`` follows one set of two ways, two lines, two byte lanes and two
+queue entries cycle by cycle. One rule is one clock cycle with at most one input (load
+issue, store dispatch, store address, store data, commit, flush or a tag upset) and an
+optional refill beat. It holds the load and store tag copies with a parity flag per way,
+the banks, memory as the L2 sees it, the queue, one load in the pipe, the store pipe's tag
+lookup, the write path with its read, merge and write, and both miss ids. It checks that a
+tag compare is at most one-hot, that a line is in one way, that the copies agree where
+parity is good, that every valid way holds memory apart from the lanes of a merge in
+flight, and that every load lane equals the youngest older store that covers it, or else
+memory. Liveness requires that the queue drains and that every miss completes.
+
+One configuration with a tag upset and loads without limit ran past five minutes with
+states still queued, and so did one with two stores and no upset, so the pipeline model
+runs in three configurations. The constants at the top of the file give the first one,
+and the make target sets the others.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 44 16 20
+
+   * - Configuration
+     - Constants
+     - States
+     - Time
+   * - l2_messages
+     - as in the file
+     - 407,680
+     - 8 s
+   * - pipeline
+     - one store at a time, no upset, loads and flushes without limit
+     - 420,416
+     - 97 s
+   * - pipeline_parity
+     - ``UPSETS=1 LOAD_BUDGET=1``: one tag upset and one load per run
+     - 125,470
+     - 28 s
+   * - pipeline_merge
+     - ``STORES=2 LOAD_BUDGET=2 LINES=1``: two stores, two loads per run, one line
+     - 315,832
+     - 64 s
+
+The states and times are from one ``make model`` run with two threads on the shared build
+machine, as the verifier reports them.
+
+Findings
+--------
+
+Each fault below breaks one rule of the design. ``FAULT`` selects it by number, M faults
+in ``l2_messages.m`` and P faults in ``store_queue_pipeline.m``. An M fault is caught in
+l2_messages and a P fault in pipeline, unless another configuration is named. The state
+counts are from the ``make model-faults`` run, with one thread.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 10 34 24 10 14
+
+   * - Fault
+     - Finding
+     - Rule broken
+     - What fails
+     - States
+     - Directed test
+   * - M1
+     - L2 ordering
+     - A miss request is sent while a store-through to its line is in flight.
+     - a valid line holds every store taken
+     - 6,169
+     - miss
+   * - M2
+     - DR-2
+     - A store is taken while its line has a miss outstanding.
+     - a valid line holds every store taken
+     - 11,861
+     - miss
+   * - M3
+     - DR-6
+     - A core reset frees the outstanding ids.
+     - error: miss request for an id still being served
+     - 1,873
+     - reset_core
+   * - M4
+     - DR-17
+     - A core reset frees the id of a request that the L2 has not accepted.
+     - error: miss request for an id still being served
+     - 1,826
+     - reset_core
+   * - M5
+     - core reset
+     - A core reset drops a store-through that the L2 has not accepted.
+     - the L2 lags only by the store-through in flight
+     - 25
+     - reset_core
+   * - M6
+     - core reset
+     - A draining id is not freed by its last beat.
+     - liveness: every miss id frees
+     - 457,280
+     - reset_core
+   * - P1
+     - DR-1
+     - The victim keeps its tag until the refill tag write.
+     - the cache holds memory
+     - 13,844
+     - miss
+   * - P3
+     - DR-1
+     - Queue entries keep their hit on the victim way.
+     - the cache holds memory
+     - 48,932
+     - miss
+   * - P4
+     - DR-2
+     - Held entries do not take the refilled way.
+     - the cache holds memory
+     - 6,103
+     - miss
+   * - P5
+     - DR-2
+     - The write path takes a store whose line has a miss outstanding.
+     - the cache holds memory
+     - 25,017
+     - miss
+   * - P6
+     - DR-3
+     - A miss is not compared with the outstanding misses.
+     - a line is in one way
+     - 19,826
+     - miss
+   * - P7
+     - DR-3
+     - A miss is sent although its set was written since its tag read.
+     - a line is in one way
+     - 34,337
+     - miss
+   * - P8
+     - DR-5
+     - An entry is released in the cycle of its bank write.
+     - error: load lane differs from memory
+     - 54,110
+     - forward
+   * - P10
+     - DR-5
+     - A partial store reads a row that an older merge has yet to write
+       (pipeline_merge).
+     - the cache holds memory
+     - 162,246
+     - forward
+   * - P11
+     - DR-14
+     - A full store writes a row that an older merge has yet to write (pipeline_merge).
+     - the cache holds memory
+     - 136,600
+     - forward
+   * - P12
+     - DR-13
+     - A store in tag lookup keeps its hit on the victim way.
+     - the cache holds memory
+     - 44,572
+     - miss
+   * - P13
+     - DR-13
+     - A store in tag lookup does not take the refilled way.
+     - the cache holds memory
+     - 7,749
+     - miss
+   * - P14
+     - DR-16
+     - The victim choice ignores the way that the other miss reserved.
+     - the cache holds memory
+     - 53,657
+     - miss, parity
+   * - P15
+     - DR-7
+     - The refill's row write recomputes parity over a bad way (pipeline_parity).
+     - a line is in one way
+     - 11,986
+     - parity
+   * - P16
+     - new
+     - A store that sees a parity error takes a miss (pipeline_parity).
+     - the cache holds memory
+     - 27,759
+     - parity
+
+Decisions forced by the models
+------------------------------
+
+The pipeline model failed on four rules of the plan as first written. It holds the fixed
+rules below, and the RTL must follow them:
+
+* A store that sees a parity error and is simply treated as a miss leaves its line stale
+  when the line is valid in a good way (P16). The store invalidates the bad way in all
+  three copies and keeps its hit on a good way. When the tag port is busy, it reads the row
+  again.
+* A store without a way is held three cycles after its store-through as well, because a
+  younger load can have read the row before the way was invalidated.
+* A load whose hit way is invalidated after its tag read (victim or parity repair) must
+  not return the new line's bytes. In the RTL it reads the old line, because no refill beat
+  writes a way before its victim invalidation and the beats wait until every load that read
+  the old tag has passed stage 4. The model, with one load slot, replays it instead.
+* A parity repair, including the one made by the refill's row read, clears the hits on
+  that way of queue entries and of a store in tag lookup.
+
+The models also needed these choices:
+
+* A draining id frees when its second beat is taken, and the beats of the two ids may
+  interleave.
+* Store data is never sent for a store that a flush has discarded.
+* When a miss and a write-path take of the same line fall in one cycle, the model lets the
+  take wait. The RTL lets both go ahead and holds the miss request until the store-through
+  has been accepted, so the refill holds the store in either order.
+* A tag write also updates a lookup that reads the same row in that cycle.
+* The tag port serves the refill tag write first, then a load's miss or parity repair, then
+  a store's repair.
+* A load's merge in stage 6 reads the queue as it stands after edge 5.
+* A parity error on any way of the row replays the load.
+* A refill's row read checks every copy, and a way that is bad in any copy is written
+  invalid in all copies. The RTL does this in the half row (four ways, one macro) that the
+  refill writes, and leaves a bad way of the other half to the next lookup of that row.
+
+In the model a partial store writes its row two cycles after reading it, so a younger
+store can reach the bank in between unless it waits for the older merge. An earlier form
+wrote one cycle after the read, which left no cycle for another store, and P10 and P11
+could not fail there. They fail now, which decides DR-5's second half and DR-14.
+
+Undecided and left out
+----------------------
+
+P9 (an entry held one cycle after its bank write instead of three) gives no
+counterexample. With it, the pipeline configuration finds no error in 410,968 states and
+pipeline_merge none in 296,370 states. The model never writes a bank in the cycle of a
+load's bank read, and its stage 6 reads the queue after edge 5, so one cycle of hold is
+enough there. The three cycles rest on when the RTL's byte selects settle in stage 5,
+which the model does not resolve, so the hold is covered only by the forward run's load
+racing an older store's bank write. P2 (a refill beat written past a load that read the
+old tag) cannot occur, because the model holds one load at a time, and the load that sends
+a miss replays. With P2, pipeline_parity finds no error in 125,470 states. Neither fault is
+in ``make model-faults``.
+
+The models leave out the following:
+
+* The message model takes the core reset and the 64-row tag walk as one step, and the
+  pipeline model has no core reset (the message model covers it).
+* The message model: the L2 accepts and applies a store-through in one step.
+* The pipeline model: one load pipe with one load in flight, so the same-cycle miss of both
+  pipes (DR-3) and a second load behind a refill are not checked, and DR-4 is left to the
+  cross run.
+* The pipeline model: one set, two ways, two lines, two lanes, and lane 1 carries one value
+  only, so only lane 0 tells data apart.
+* The pipeline model: the queue head stays at position 0, so the split of the age mask
+  where the queue wraps is not checked. Loads are younger than every queued store.
+* The pipeline model: the victim choice is left open (any way that the other miss has not
+  reserved), so the round-robin pointer is not checked, stage 1 is folded into the issue
+  cycle, and the L2 accepts at once.
+* The configurations: the pipeline configuration has no tag upset, pipeline_parity has one
+  upset and one load per run, and pipeline_merge has one line and two loads per run. Two
+  stores with an upset, and two stores with two lines and loads without limit, are not
+  checked in one run.
