@@ -1,0 +1,372 @@
+set failures 0
+proc result {ok name detail} {
+  global failures
+  if {$ok} {
+    puts "PASS $name: $detail"
+  } else {
+    puts "FAIL $name: $detail"
+    incr failures
+  }
+}
+
+# FLOW SETTINGS
+set settings [dict create]
+set config [open $::env(CONFIG)]
+while {[gets $config line] >= 0} {
+  if {[regexp {^\s*export\s+(\w+)\s*\??=\s*([^#]*?)\s*(#.*)?$} $line -> name value]} {
+    dict set settings $name $value
+  }
+}
+close $config
+foreach name {FLOORPLAN_UTILIZATION FLOORPLAN_ASPECT LOGIC_BAND_WIDTH MACRO_CHANNEL SCAN_CHAINS
+              SCAN_BALANCE_PCT MIN_ROUTING_LAYER MAX_ROUTING_LAYER IO_PLACER_H IO_PLACER_V} {
+  if {![dict exists $settings $name] || [dict get $settings $name] == ""} {
+    error "check_floorplan: $name is not set in $::env(CONFIG)"
+  }
+}
+proc setting {name} { dict get $::settings $name }
+
+# DESIGN
+read_lef $::env(TECH_LEF)
+foreach lef $::env(CELL_LEFS) { read_lef $lef }
+foreach lib $::env(LIB_FILES) { read_liberty $lib }
+read_def $::env(DEF_FILE)
+read_sdc $::env(SDC_FILE)
+
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set dbu [$block getDefUnits]
+proc um {value} { expr {double($value) / $::dbu} }
+set core [$block getCoreArea]
+set die [$block getDieArea]
+set core_llx [um [$core xMin]]
+set core_lly [um [$core yMin]]
+set core_urx [um [$core xMax]]
+set core_ury [um [$core yMax]]
+set tolerance 0.05
+
+# OUTLINE AND UTILIZATION
+set width [expr {$core_urx - $core_llx}]
+set height [expr {$core_ury - $core_lly}]
+set aspect [expr {$height / $width}]
+result [expr {abs($aspect - [setting FLOORPLAN_ASPECT]) <= 0.01 * [setting FLOORPLAN_ASPECT]}] outline \
+  [format "core %.2f x %.2f um, height over width %.3f (target %s)" $width $height $aspect [setting FLOORPLAN_ASPECT]]
+
+set cell_area 0.0
+set macro_area 0.0
+set macros {}
+set cells {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[$master getType] == "BLOCK"} {
+    set macro_area [expr {$macro_area + $area}]
+    lappend macros $inst
+  } elseif {![string match "CORE_SPACER" [$master getType]] && ![regexp {^(FILLER|DECAP)} [$master getName]]} {
+    set cell_area [expr {$cell_area + $area}]
+    lappend cells $inst
+  }
+}
+set utilization [expr {100.0 * ($cell_area + $macro_area) / ($width * $height)}]
+# The outline is sized for the target from the netlist with its scan flops; taps and the buffers of
+# placement may add up to 8 points, and less than the target means the outline is too large.
+set target [setting FLOORPLAN_UTILIZATION]
+result [expr {$utilization >= $target - 1.0 && $utilization <= $target + 8.0}] utilization \
+  [format "%.1f%% of the core (cells %.0f um2, macros %.0f um2), allowed %.0f to %.0f%%" \
+    $utilization $cell_area $macro_area [expr {$target - 1.0}] [expr {$target + 8.0}]]
+
+# MACROS: COUNT, ORIENTATION, EDGES, KEEP-OUTS
+set banks {}
+set tags {}
+foreach inst $macros {
+  switch [[$inst getMaster] getName] {
+    fakeram_256x64 { lappend banks $inst }
+    fakeram7_64x256 { lappend tags $inst }
+  }
+}
+result [expr {[llength $banks] == 16 && [llength $tags] == 6 && [llength $macros] == 22}] macro_count \
+  "[llength $banks] bank and [llength $tags] tag SRAMs of [llength $macros] macros"
+
+proc box_um {inst} {
+  set box [$inst getBBox]
+  list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]
+}
+
+set bad {}
+foreach inst $macros {
+  set orient [$inst getOrient]
+  if {$orient != "R0" && $orient != "MY"} { lappend bad "[$inst getName] $orient" }
+}
+foreach inst $tags {
+  if {[$inst getOrient] != "R0"} { lappend bad "[$inst getName] [$inst getOrient], pins must face west" }
+}
+# In each bank row the western SRAM is mirrored and the eastern one is not, so both face the channel.
+set bank_rows [dict create]
+foreach inst $banks {
+  lassign [box_um $inst] x0 y0
+  dict lappend bank_rows [format %.2f $y0] [list $x0 $inst]
+}
+dict for {y row} $bank_rows {
+  set row [lsort -real -index 0 $row]
+  foreach {west east} $row {
+    if {[[lindex $west 1] getOrient] != "MY" || [[lindex $east 1] getOrient] != "R0"} {
+      lappend bad "bank row at y $y: [[lindex $west 1] getOrient] then [[lindex $east 1] getOrient]"
+    }
+  }
+}
+result [expr {[llength $bad] == 0}] macro_orientation \
+  [expr {[llength $bad] ? [join $bad "; "] : "tags R0, bank pairs MY then R0"}]
+
+set bad {}
+foreach inst $macros {
+  lassign [box_um $inst] x0 y0 x1 y1
+  if {$x0 < $core_llx - $tolerance || $y0 < $core_lly - $tolerance || $x1 > $core_urx + $tolerance || $y1 > $core_ury + $tolerance} {
+    lappend bad "[$inst getName] leaves the core"
+  }
+  if {$x0 < $core_llx + [setting LOGIC_BAND_WIDTH] - $tolerance} {
+    lappend bad "[$inst getName] enters the west logic band"
+  }
+  foreach {gap side} [list [expr {$x0 - $core_llx}] west [expr {$y0 - $core_lly}] south \
+                           [expr {$core_urx - $x1}] east [expr {$core_ury - $y1}] north] {
+    if {$gap > $tolerance && $gap < [setting MACRO_CHANNEL] - $tolerance} {
+      lappend bad [format "%s %.2f um from the %s edge" [$inst getName] $gap $side]
+    }
+  }
+}
+foreach inst $tags {
+  lassign [box_um $inst] x0 y0 x1 y1
+  if {$y1 < $core_ury - [um [[$inst getMaster] getHeight]] - 2 * $tolerance} {
+    lappend bad "[$inst getName] is not in a stack flush with the north edge"
+  }
+}
+foreach inst $banks {
+  lassign [box_um $inst] x0 y0 x1 y1
+  if {$y0 > $core_lly + 3 * [um [[$inst getMaster] getHeight]] + 2 * $tolerance} {
+    lappend bad "[$inst getName] is not in a stack flush with the south edge"
+  }
+}
+for {set i 0} {$i < [llength $macros]} {incr i} {
+  lassign [box_um [lindex $macros $i]] ax0 ay0 ax1 ay1
+  for {set j [expr {$i + 1}]} {$j < [llength $macros]} {incr j} {
+    lassign [box_um [lindex $macros $j]] bx0 by0 bx1 by1
+    set gap_x [expr {max($bx0 - $ax1, $ax0 - $bx1)}]
+    set gap_y [expr {max($by0 - $ay1, $ay0 - $by1)}]
+    set gap [expr {max($gap_x, $gap_y)}]
+    if {$gap < -$tolerance} {
+      lappend bad "[[lindex $macros $i] getName] overlaps [[lindex $macros $j] getName]"
+    } elseif {$gap > $tolerance && $gap < [setting MACRO_CHANNEL] - $tolerance} {
+      lappend bad [format "%s and %s are %.2f um apart" [[lindex $macros $i] getName] [[lindex $macros $j] getName] $gap]
+    }
+  }
+}
+set inside 0
+foreach inst $cells {
+  set box [$inst getBBox]
+  set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+  foreach macro $macros {
+    lassign [box_um $macro] x0 y0 x1 y1
+    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} { incr inside; break }
+  }
+}
+if {$inside > 0} { lappend bad "$inside cells lie on macros" }
+result [expr {[llength $bad] == 0}] keep_outs \
+  [expr {[llength $bad] ? [join [lrange $bad 0 9] "; "] : "macros abut or stand [setting MACRO_CHANNEL] um apart, flush stacks, logic band clear"}]
+
+# PINS: EDGES AND LAYERS
+set edges {
+  west  {iss_ld0_* iss_ld1_* iss_st_* iss_sq_free std_* res0_* res1_* clk rst_n}
+  north {xlt_* cmp_*}
+  east  {l2_*}
+  south {cfg_* div_phase scan_*}
+}
+set die_llx [um [$die xMin]]
+set die_lly [um [$die yMin]]
+set die_urx [um [$die xMax]]
+set die_ury [um [$die yMax]]
+set max_layer [[$tech findLayer [setting MAX_ROUTING_LAYER]] getRoutingLevel]
+set bad {}
+set counted 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] == "POWER" || [$bterm getSigType] == "GROUND"} continue
+  set expected ""
+  foreach {edge patterns} $edges {
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} { set expected $edge; break }
+    }
+    if {$expected != ""} break
+  }
+  if {$expected == ""} { lappend bad "$name belongs to no edge"; continue }
+  set pins [$bterm getBPins]
+  if {[llength $pins] == 0} { lappend bad "$name has no pin"; continue }
+  foreach pin $pins {
+    foreach box [$pin getBoxes] {
+      set x0 [um [$box xMin]]; set y0 [um [$box yMin]]; set x1 [um [$box xMax]]; set y1 [um [$box yMax]]
+      set actual ""
+      if {abs($x0 - $die_llx) < $tolerance} { set actual west }
+      if {abs($x1 - $die_urx) < $tolerance} { set actual east }
+      if {abs($y0 - $die_lly) < $tolerance} { set actual south }
+      if {abs($y1 - $die_ury) < $tolerance} { set actual north }
+      if {$actual != $expected} { lappend bad "$name on the [expr {$actual == "" ? "inside" : $actual}] edge, expected $expected" }
+      if {[[$box getTechLayer] getRoutingLevel] > $max_layer} { lappend bad "$name on [[$box getTechLayer] getName]" }
+      foreach macro $macros {
+        lassign [box_um $macro] mx0 my0 mx1 my1
+        set obstructed 0
+        foreach obstruction [[$macro getMaster] getObstructions] {
+          if {[[$obstruction getTechLayer] getRoutingLevel] >= [[$box getTechLayer] getRoutingLevel]} { set obstructed 1 }
+        }
+        if {!$obstructed} continue
+        if {($actual == "east" && $mx1 > $core_urx - $tolerance || $actual == "west" && $mx0 < $core_llx + $tolerance) &&
+            $y1 > $my0 && $y0 < $my1} {
+          lappend bad "$name on [[$box getTechLayer] getName] beside [$macro getName], which blocks that layer"
+        }
+        if {($actual == "north" && $my1 > $core_ury - $tolerance || $actual == "south" && $my0 < $core_lly + $tolerance) &&
+            $x1 > $mx0 && $x0 < $mx1} {
+          lappend bad "$name on [[$box getTechLayer] getName] beside [$macro getName], which blocks that layer"
+        }
+      }
+      if {$name == "clk" || $name == "rst_n"} {
+        set middle [expr {($die_lly + $die_ury) / 2.0}]
+        if {abs(($y0 + $y1) / 2.0 - $middle) > 0.02 * ($die_ury - $die_lly)} {
+          lappend bad [format "%s at y %.2f, not at the middle of the west edge (%.2f)" $name [expr {($y0 + $y1) / 2.0}] $middle]
+        }
+      }
+    }
+  }
+  incr counted
+}
+result [expr {[llength $bad] == 0}] pin_edges \
+  [expr {[llength $bad] ? "[llength $bad] faults: [join [lrange $bad 0 9] "; "]" : "$counted ports on their edges, clk and rst_n at the middle of the west edge"}]
+
+# ROUTING LAYERS
+set bad {}
+if {[setting MAX_ROUTING_LAYER] != "M7"} { lappend bad "MAX_ROUTING_LAYER is [setting MAX_ROUTING_LAYER], signals stop at M7" }
+foreach name {IO_PLACER_H IO_PLACER_V MIN_ROUTING_LAYER} {
+  if {[[$tech findLayer [setting $name]] getRoutingLevel] > $max_layer} { lappend bad "$name is above M7" }
+}
+set strap_layers {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} continue
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      if {[$sbox isVia] || [$sbox getWireShapeType] == "DRCFILL"} continue
+      set layer [[$sbox getTechLayer] getName]
+      if {[lsearch {M1 M2 M8 M9} $layer] < 0} { lappend bad "[$net getName] [string tolower [$sbox getWireShapeType]] on $layer" }
+      lappend strap_layers $layer
+    }
+  }
+}
+set strap_layers [lsort -unique $strap_layers]
+if {[lsearch $strap_layers M9] < 0 || [lsearch $strap_layers M8] < 0} { lappend bad "no mesh on M8 and M9 (layers: $strap_layers)" }
+result [expr {[llength $bad] == 0}] routing_layers \
+  [expr {[llength $bad] ? [join [lsort -unique [lrange $bad 0 20]] "; "] : "signals [setting MIN_ROUTING_LAYER] to [setting MAX_ROUTING_LAYER], supply straps on $strap_layers"}]
+
+# SCAN CHAINS
+set domain [dict create]
+foreach clock [lsort -command {apply {{a b} {
+  expr {[llength [all_registers -clock [get_name $b] -cells]] - [llength [all_registers -clock [get_name $a] -cells]]}
+}}} [all_clocks]] {
+  foreach cell [all_registers -clock [get_name $clock] -cells] {
+    dict set domain [sta::sta_to_db_inst $cell] [get_name $clock]
+  }
+}
+set flops {}
+set plain {}
+foreach inst $cells {
+  set master [[$inst getMaster] getName]
+  if {[string match SDFH* $master]} { lappend flops [$inst getName] }
+  if {[regexp {^(DFF|SDFL)} $master]} { lappend plain [$inst getName] }
+}
+result [expr {[llength $plain] == 0 && [llength $flops] > 0}] scan_flops \
+  "[llength $flops] scan flops, [llength $plain] flops without scan[expr {[llength $plain] ? " such as [lindex $plain 0]" : ""}]"
+
+# Follow a net through buffers and inverters to the chain's next scan input, latch or port.
+proc chain_loads {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    set pin [[$iterm getMTerm] getName]
+    if {[string match SDFH* $master] && $pin == "SI"} {
+      lappend found [list flop $inst]
+    } elseif {[string match DLL* $master] && $pin == "D"} {
+      lappend found [list latch $inst]
+    } elseif {[regexp {^(BUF|INV|HB|CKINV)} $master]} {
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] != "NULL"} {
+          lappend found {*}[chain_loads [$out getNet]]
+        }
+      }
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] == "OUTPUT"} { lappend found [list port $bterm] }
+  }
+  return $found
+}
+
+set bad {}
+set lengths {}
+set visited [dict create]
+for {set chain 0} {$chain < [setting SCAN_CHAINS]} {incr chain} {
+  set scan_in [$block findBTerm "scan_in\[$chain\]"]
+  if {$scan_in == "NULL" || [$scan_in getNet] == "NULL"} { lappend bad "scan_in\[$chain\] is missing"; lappend lengths 0; continue }
+  set net [$scan_in getNet]
+  set length 0
+  set last_domain ""
+  set latched 0
+  while {1} {
+    set next [chain_loads $net]
+    set steps [lsearch -all -inline -not -index 0 $next port]
+    set ports [lsearch -all -inline -index 0 $next port]
+    if {[llength $steps] > 1} { lappend bad "chain $chain forks after $length flops"; break }
+    if {[llength $steps] == 0} {
+      set names {}
+      foreach port $ports { lappend names [[lindex $port 1] getName] }
+      if {[lsearch -exact $names "scan_out\[$chain\]"] < 0} {
+        lappend bad "chain $chain ends after $length flops at net [$net getName] without reaching scan_out\[$chain\]"
+      }
+      break
+    }
+    lassign [lindex $steps 0] kind inst
+    if {[dict exists $visited $inst]} { lappend bad "chain $chain loops at [$inst getName]"; break }
+    dict set visited $inst $chain
+    if {$kind == "latch"} {
+      set latched 1
+      set net [[$inst findITerm Q] getNet]
+    } else {
+      set name [$inst getName]
+      set this_domain [expr {[dict exists $domain $inst] ? [dict get $domain $inst] : "none"}]
+      if {$this_domain == "none"} { lappend bad "$name has no clock" }
+      if {$last_domain != "" && $this_domain != $last_domain && !$latched} {
+        lappend bad "chain $chain passes from $last_domain to $this_domain at $name without a lockup latch"
+      }
+      set last_domain $this_domain
+      set latched 0
+      incr length
+      set net [[$inst findITerm QN] getNet]
+    }
+    if {$net == "NULL"} { lappend bad "chain $chain stops at an open output after $length flops"; break }
+  }
+  lappend lengths $length
+}
+set missing 0
+foreach name $flops {
+  if {![dict exists $visited [$block findInst $name]]} { incr missing }
+}
+if {$missing > 0} { lappend bad "$missing scan flops are on no chain" }
+set shortest [tcl::mathfunc::min {*}$lengths]
+set longest [tcl::mathfunc::max {*}$lengths]
+if {$shortest == 0 || 100.0 * ($longest - $shortest) / $shortest > [setting SCAN_BALANCE_PCT]} {
+  lappend bad "chain lengths $shortest to $longest differ by more than [setting SCAN_BALANCE_PCT]%"
+}
+result [expr {[llength $bad] == 0}] scan_chains \
+  [expr {[llength $bad] ? [join [lrange $bad 0 9] "; "] : "[llength $lengths] chains of $shortest to $longest flops ([join $lengths {, }])"}]
+
+if {$failures > 0} {
+  puts "check_floorplan: $failures checks failed"
+  exit 1
+}
+puts "check_floorplan: all checks passed"
