@@ -1,6 +1,6 @@
 // Load-store unit slice with a 32 KiB banked write-through data cache.
 module lsu #(
-  parameter int SQ_DEPTH = 16
+  parameter int SQ_DEPTH = 18
 ) (
   // CLOCK AND RESETS
   input  logic         clk,

@@ -399,10 +399,11 @@ module lsu_load_pipe
 
   assign fwd_rpn = s3_rpn;
 
-  // STAGE 3 MISS
+  // MISS
+  // The refill unit compares the line with the outstanding misses in stage 2 and decides in
+  // stage 3, where the load replays whether or not a request goes out.
   assign miss_line_early = {s2_rpn, s2_offset[11:6]};
 
-  // A miss whose set had a tag write since its tag read sends nothing and replays.
   assign miss_request = s3_valid & ~s3_hit & ~s3_parity & ~s3_page_cross;
 
   assign miss_line = {s3_rpn, s3_offset[11:6]};

@@ -2,7 +2,7 @@
 module lsu_store_pipe
   import lsu_pkg::*;
 #(
-  parameter int SQ_DEPTH = 16
+  parameter int SQ_DEPTH = 18
 ) (
   input  logic             clk,
   input  logic             rst_n,

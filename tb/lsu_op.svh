@@ -23,7 +23,7 @@ class lsu_op;
 
   // LOAD STATE
   load_state_e state = WAITING;
-  int          piece;                   // next piece to send: 0 first, 1 last
+  int          piece;                   // next piece to send, 0 first and 1 last
   int          first_pipe = -1;
   int          first_cycle;
   int          last_piece_cycle;

@@ -8,7 +8,7 @@ class lsu_ref_model;
   } through_t;
 
   // MEMORY
-  // l2_memory is what the L2 holds; program_memory adds every committed store in program order.
+  // l2_memory is what the L2 holds, and program_memory adds every committed store in program order.
   byte unsigned l2_memory [bit [51:0]];
   byte unsigned program_memory [bit [51:0]];
   bit [39:0]    page_table [bit [51:0]];

@@ -5,7 +5,7 @@ module lsu_tb;
 
   import lsu_tb_pkg::*;
 
-  localparam int SQ_DEPTH = 16;
+  localparam int SQ_DEPTH = 18;
   localparam bit [51:0] VPN_BASE = 52'h0_0000_7a31_0;
   localparam int PAGES = 16;
   localparam int ALIAS_PAGE = 15;
@@ -656,7 +656,9 @@ module lsu_tb;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "random";
     lsu_report::errors = 0;
+    lsu_report::error_limit = 10;
     lsu_report::stop_requested = 0;
+    judging = 0;
     lsu_report::trace = $test$plusargs("trace");
     if (!$value$plusargs("seed=%d", seed))
       seed = test_name == "random" ? $urandom : 1;

@@ -155,6 +155,7 @@ package lsu_tb_pkg;
   `include "lsu_ref_model.svh"
   `include "lsu_l2_model.svh"
   `include "lsu_axi_master.svh"
+  `include "lsu_slot.svh"
   `include "lsu_core_model.svh"
 
 endpackage

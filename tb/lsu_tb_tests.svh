@@ -145,6 +145,7 @@
   task automatic test_latency();
     lsu_op op;
     int    worst;
+    int    count_before;
     cycle_limit = 3000;
     fast_l2();
     warm(3, 9, 1);
@@ -161,6 +162,20 @@
     $display("FIGURE load_to_use_cycles %0d", worst);
     if (worst > 8)
       lsu_report::fail($sformatf("load-to-use is %0d cycles, over 8", worst));
+
+    // hitting loads of any size and alignment on both pipes with no store and no miss, so that
+    // every reject must come from a bank conflict or a second pass
+    warm(0, 0, 16);
+    gen_pages = 1;
+    gen_lines = 15;
+    gen_load_percent = 100;
+    gen_split_percent = 0;
+    gen_cross_percent = 25;
+    gen_rate = 3;
+    count_before = core.rejects;
+    traffic(700);
+    wait_idle();
+    $display("hitting stream: %0d rejects", core.rejects - count_before);
   endtask
 
   // FORWARDING
