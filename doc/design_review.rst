@@ -121,9 +121,12 @@ fixes are part of *Gallinule-LSU specification* and *Gallinule-LSU interface*.
        the evicted line's way into the new line, or writes nothing for a line that was just
        filled.
      - high
-     - Each store in lookup, on both passes, is checked against tag writes to its set since
-       its tag read and repeats the lookup on a match.
-     - miss, random, pipeline model
+     - None needed in the RTL. A tag write needs the row read one cycle earlier, and every
+       stage-1 request on the tag port is rejected in that cycle, so no tag write can land
+       between a store's tag read and the edge at which its record enters the queue. Entries
+       already in the queue take victim and fill events. An assertion in the store pipe
+       checks the schedule on every run.
+     - store pipe assertion in every run, pipeline model (faults P12 and P13)
    * - DR-14
      - An older partial store's read-merge-write finishes after a younger full-doubleword
        store to the same doubleword and overwrites it with stale bytes.

@@ -123,8 +123,8 @@ Both resets are synchronous and active low. ``rst_n`` is sampled on ``clk`` and
 SQ_DEPTH and credits
 ====================
 
-The store queue depth ``SQ_DEPTH`` is frozen at RTL freeze, between 12 and 20, and the
-value is recorded with the first synthesis. Dispatch must be built for the same value,
+The store queue depth ``SQ_DEPTH`` is 18, chosen from 12 to 20 after the first synthesis
+and frozen at RTL freeze. Dispatch must be built for the same value,
 because the depth sets where the wrap bit of a position toggles and how many credits
 dispatch starts with. *Gallinule-LSU interface*, section Store queue positions, gives
 the encoding and the credit rules. Dispatch keeps its count of credits itself, so a flush

@@ -668,8 +668,8 @@ in cycle ``n`` and taken must return its data without replay when all of these h
 Store queue positions
 =====================
 
-The queue has ``SQ_DEPTH`` entries, 16 as planned and 12 to 20 allowed, frozen at RTL
-freeze. A position ``sqid`` holds the entry number, 0 to ``SQ_DEPTH-1``, in bits [4:0]
+The queue has ``SQ_DEPTH`` entries, 18 in this design (16 as planned, 12 to 20 allowed),
+frozen at RTL freeze. A position ``sqid`` holds the entry number, 0 to ``SQ_DEPTH-1``, in bits [4:0]
 and a wrap bit in bit 5. The position after ``SQ_DEPTH-1`` is 0 with the wrap bit
 toggled. Dispatch allocates positions to stores in program order at the tail.
 
@@ -863,7 +863,9 @@ Configuration reset
 
 Both together
    While ``rst_n`` and ``cfg_rst_n`` are low together, all L2 valid and ready outputs are
-   low, both miss ids become free, and every draining id is cleared.
+   low, both miss ids become free, and every draining id is cleared. The core sees
+   ``cfg_rst_n`` through a register on ``cfg_clk``, so ``l2_req_valid`` and ``l2_st_valid``
+   fall at most three cycles after the cycle in which both resets are first low.
 
 Where requests meet
 ===================
@@ -880,6 +882,11 @@ Two loads and a store on one bank
    is rejected for another reason claims no bank. If a
    refill beat or the write path, after waiting four cycles, holds that bank, both loads
    that need it are rejected. A committed store's bank write waits for loads otherwise.
+   A partial store holds its banks for two cycles in a row, a read and then the merged
+   write, granted together. The write cycle keeps those banks against loads as a second
+   pass does, so a load
+   that needs one of them then is rejected even if the write path has not waited four
+   cycles.
 
 Both loads on one bank
    As above, pipe 0's load is taken and pipe 1's rejected, whatever their ages, also
@@ -998,8 +1005,10 @@ A core reset with a miss request pending
    its payload across the reset until the L2 takes it. Its id is then draining.
 
 A core reset with a refill in flight
-   Every id outstanding at the reset is draining. Its beats are accepted, also while
-   ``rst_n`` is low, and dropped without any write. A draining id becomes free once its
+   Every id outstanding at the reset is draining. ``l2_rfl_ready`` is low while ``rst_n``
+   is low, because no port takes a transfer while the logic behind it is in reset. From
+   the first cycle after ``rst_n`` rises the beats of a draining id are accepted and
+   dropped without any write. A draining id becomes free once its
    beat 1 has been accepted, and a new miss takes only a free id. Only a period with both
    resets low frees a draining id before its beats have come.
 

@@ -66,7 +66,7 @@ Units and planned cells
    * - Two alignment funnels with residue registers
      - ``lsu_funnel``
      - 5,000
-   * - Store queue storage at 16 entries
+   * - Store queue storage (planned at 16 entries)
      - ``lsu_store_queue``
      - 13,000
    * - Byte forwarding for both load pipes
@@ -90,7 +90,9 @@ The store queue depth is the parameter ``SQ_DEPTH``, planned at 16 and allowed f
 20. It moves the size most, since storage and forwarding grow with it, and throughput
 does not depend on it. After the first synthesis we set it to the value whose cell count
 comes nearest 47,000, record the count per unit against the table above, and freeze it
-with the outline at RTL freeze. The port widths do not change with the depth, but the
+with the outline at RTL freeze. Synthesis of the complete RTL gave 39,600 cells at 12,
+44,600 at 16, 47,100 at 18 and 49,500 at 20, so ``SQ_DEPTH`` is 18 (run synth-1 in the
+run table). The port widths do not change with the depth, but the
 meaning of a queue position does (see *Gallinule-LSU interface*, section Store queue
 positions), so the parent is built for the same value.
 
@@ -173,7 +175,7 @@ The result port register captures the result at edge 8.
 
 A stage boundary may move by one where placed timing asks for it, and the total stays at
 eight. The two known risks are stage 3, where the hit way must reach the farthest bank,
-and stages 5 and 6, where returns from three banks meet 16-entry forwarding. With the SRAM
+and stages 5 and 6, where returns from three banks meet 18-entry forwarding. With the SRAM
 figures above, stage 4 leaves about 800 ps after the read, while stage 3 must fit the
 encode, the crossbar and up to 250 um of wire into about 1,020 ps (estimates).
 
