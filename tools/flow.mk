@@ -1,0 +1,149 @@
+# LAYOUT FLOW
+# OpenROAD-flow-scripts with laypnr in place of openroad, from the synthesized netlist.
+
+LAYPNR        ?= /usr/local/bin/laypnr
+OPENROAD      ?= openroad
+FLOW_THREADS  ?= 8
+SYNTH_NETLIST ?= build/synth/lsu.v
+FLOW_SDC      ?= constraints/lsu_func.sdc
+FLOW_BUILD    ?= $(abspath build/flow)
+FLOW_RESULTS   = $(FLOW_BUILD)/results/asap7/lsu/base
+FLOW_REPORTS   = $(FLOW_BUILD)/reports/asap7/lsu/base
+FLOW_CONFIG   ?= $(abspath flow/config.mk)
+
+# Hand-over of the placed design: scan swapped and stitched, for sign-off and equivalence.
+PLACED_DEF     = $(FLOW_RESULTS)/3_place.def
+PLACED_NETLIST = $(FLOW_RESULTS)/3_place.v
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_BUILD) FLOW_VARIANT=base \
+	OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(FLOW_THREADS) \
+	SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST)) SDC_FILE=$(abspath $(FLOW_SDC)) \
+	-o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
+
+FLOW_STAGES = 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn \
+	3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 3_4_place_resized 3_5_place_dp
+
+.PHONY: flow-netlist floorplan place place-defs place-report place-congestion place-picture check-floorplan flow-clean
+.PHONY: cts grt route final flow-settings
+
+# STAGE SETTINGS
+# flow/config.mk is ordered by stage. Each stage restarts when its own part of it, or one of its own
+# scripts, changes, and every later stage follows.
+FLOW_SETTINGS = $(FLOW_BUILD)/settings
+PLACE_SCRIPTS = $(addprefix flow/,floorplan.tcl macros.tcl pins.tcl pdn.tcl scan_swap.tcl scan_stitch.tcl regions.tcl post_place.tcl)
+CTS_SCRIPTS   = $(addprefix flow/,clock_tree_pre.tcl clock_tree_post.tcl timing_excerpt.tcl)
+GRT_SCRIPTS   = $(addprefix flow/,global_route_pre.tcl global_route_post.tcl timing_excerpt.tcl)
+ROUTE_SCRIPTS = $(addprefix flow/,detail_route_post.tcl)
+FINAL_SCRIPTS = $(addprefix flow/,final_pre.tcl final_post.tcl timing_excerpt.tcl)
+
+settings_place = sed '/^\# CLOCK TREE$$/,$$d'
+settings_cts   = sed -n '/^\# CLOCK TREE$$/,/^\# GLOBAL ROUTE$$/p'
+settings_grt   = sed -n '/^\# GLOBAL ROUTE$$/,/^\# DETAILED ROUTE$$/p'
+settings_route = sed -n '/^\# DETAILED ROUTE$$/,/^\# FINISH$$/p'
+settings_final = sed -n '/^\# FINISH$$/,$$p'
+
+flow-settings:
+
+$(FLOW_SETTINGS)/%.mk: flow-settings
+	@mkdir -p $(@D)
+	@$(settings_$*) $(FLOW_CONFIG) > $@.new
+	@test -s $@.new || { echo "flow settings: no part for $* in $(FLOW_CONFIG)"; exit 1; }
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# The stock flow is told that its own synthesis results are current (-o), so a new netlist, new
+# constraints or new placement settings start the flow afresh here.
+flow-netlist: $(FLOW_RESULTS)/1_2_yosys.v
+
+$(FLOW_RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST) $(FLOW_SDC) $(FLOW_SETTINGS)/place.mk $(PLACE_SCRIPTS)
+	rm -rf $(FLOW_BUILD)/results $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports $(FLOW_BUILD)/objects
+	mkdir -p $(FLOW_RESULTS)
+	cp $(FLOW_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc
+	cp $(SYNTH_NETLIST) $@
+
+floorplan: flow-netlist
+	$(ORFS) floorplan
+
+place: flow-netlist
+	$(ORFS) place
+	$(MAKE) --no-print-directory place-defs
+	ODB_FILE=$(FLOW_RESULTS)/3_place.odb DEF_FILE=$(PLACED_DEF) NETLIST_FILE=$(PLACED_NETLIST) \
+	  $(LAYPNR) -exit -no_splash $(abspath flow/write_def.tcl) > $(FLOW_BUILD)/3_place.def.log 2>&1
+
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/1_2_yosys.v
+	$(MAKE) --no-print-directory place
+
+# CLOCK TREE, ROUTING AND FINISH
+# Each stage writes its database and a DEF of it, and a timing excerpt in the flow's reports.
+write_stage_def = ODB_FILE=$(FLOW_RESULTS)/$(1).odb DEF_FILE=$(FLOW_RESULTS)/$(1).def \
+	$(LAYPNR) -exit -no_splash $(abspath flow/write_def.tcl) > $(FLOW_BUILD)/$(1).def.log 2>&1
+
+cts: $(FLOW_RESULTS)/4_cts.def
+
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(FLOW_SETTINGS)/cts.mk $(CTS_SCRIPTS)
+	$(ORFS) do-cts
+
+$(FLOW_RESULTS)/4_cts.def: $(FLOW_RESULTS)/4_cts.odb
+	$(call write_stage_def,4_cts)
+
+grt: $(FLOW_RESULTS)/5_1_grt.def
+
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_SETTINGS)/grt.mk $(GRT_SCRIPTS)
+	$(ORFS) do-5_1_grt
+
+$(FLOW_RESULTS)/5_1_grt.def: $(FLOW_RESULTS)/5_1_grt.odb
+	$(call write_stage_def,5_1_grt)
+
+route: $(FLOW_RESULTS)/5_route.def
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_SETTINGS)/route.mk $(ROUTE_SCRIPTS)
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(FLOW_RESULTS)/5_route.def: $(FLOW_RESULTS)/5_route.odb
+	$(call write_stage_def,5_route)
+
+final: $(FLOW_RESULTS)/6_final.gds
+
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb $(FLOW_SETTINGS)/final.mk $(FINAL_SCRIPTS)
+	$(ORFS) do-finish
+	$(ORFS) do-gds
+
+# The flow's databases are laypnr's own: a DEF of each stage serves OpenROAD and sign-off.
+place-defs:
+	for stage in $(FLOW_STAGES); do \
+	  test -f $(FLOW_RESULTS)/$$stage.odb || continue; \
+	  ODB_FILE=$(FLOW_RESULTS)/$$stage.odb DEF_FILE=$(FLOW_RESULTS)/$$stage.def \
+	    $(LAYPNR) -exit -no_splash $(abspath flow/write_def.tcl) > $(FLOW_BUILD)/$$stage.def.log 2>&1 || exit 1; \
+	done
+
+flow_variable = $(shell $(ORFS) print-$(1) 2>/dev/null | sed -n 's/^$(1): //p')
+
+place-report:
+	ODB_FILE=$(FLOW_RESULTS)/3_place.odb SDC_FILE=$(FLOW_RESULTS)/3_place.sdc \
+	SLOW_LIB_FILES="$(call flow_variable,SLOW_LIB_FILES)" \
+	REPORT_FILE=$(FLOW_BUILD)/place_timing.rpt ENDPOINT_FILE=$(FLOW_BUILD)/place_endpoints.txt \
+	  $(LAYPNR) -exit -no_splash -threads $(FLOW_THREADS) $(abspath flow/report_place.tcl) > $(FLOW_BUILD)/place_report.log 2>&1
+
+place-congestion:
+	ODB_FILE=$(FLOW_RESULTS)/3_place.odb CONGESTION_FILE=$(FLOW_BUILD)/place_congestion.rpt \
+	MIN_ROUTING_LAYER=$(call flow_variable,MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(call flow_variable,MAX_ROUTING_LAYER) \
+	MIN_CLK_ROUTING_LAYER=$(call flow_variable,MIN_CLK_ROUTING_LAYER) \
+	  $(LAYPNR) -exit -no_splash -threads $(FLOW_THREADS) $(abspath flow/report_congestion.tcl) > $(FLOW_BUILD)/place_congestion.log 2>&1
+
+place-picture:
+	DEF_FILE=$(PLACED_DEF) PICTURE_FILE=$(FLOW_BUILD)/lsu_place.png \
+	CELL_LEFS="$(call flow_variable,SC_LEF) $(call flow_variable,ADDITIONAL_LEFS)" \
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash -threads $(FLOW_THREADS) $(abspath flow/picture.tcl) \
+	  > $(FLOW_BUILD)/picture.log 2>&1
+	convert $(FLOW_BUILD)/lsu_place.png -resize 480x -colors 32 $(FLOW_BUILD)/lsu_place_small.png
+
+check-floorplan:
+	CONFIG=$(FLOW_CONFIG) DEF_FILE=$(or $(CHECK_DEF),$(PLACED_DEF)) SDC_FILE=$(abspath $(FLOW_SDC)) \
+	TECH_LEF="$(call flow_variable,TECH_LEF)" CELL_LEFS="$(call flow_variable,SC_LEF) $(call flow_variable,ADDITIONAL_LEFS)" \
+	LIB_FILES="$(call flow_variable,SLOW_LIB_FILES)" \
+	  $(OPENROAD) -exit -no_splash -threads $(FLOW_THREADS) $(abspath scripts/check_floorplan.tcl) \
+	  > $(FLOW_BUILD)/check_floorplan.log 2>&1; status=$$?; \
+	  grep -E '^(PASS|FAIL|check_floorplan|Error)' $(FLOW_BUILD)/check_floorplan.log; exit $$status
+
+flow-clean:
+	rm -rf $(FLOW_BUILD)
