@@ -430,7 +430,7 @@ module lsu_refill
           tag_state <= TAG_WRITE;
         end
         TAG_WRITE: begin
-          if (clean_ways != 4'd0)
+          if ((bad_ways & ~(4'b0001 << op_way[1:0])) != 4'd0)
             tag_state <= TAG_CLEAN;
           else
             tag_state <= TAG_IDLE;
@@ -527,7 +527,10 @@ module lsu_refill
   end
 
   always_ff @(posedge clk) begin
-    if (tag_state == TAG_WRITE) begin
+    if (!rst_n) begin
+      clean_ways <= 4'd0;
+    end
+    else if (tag_state == TAG_WRITE) begin
       clean_ways <= bad_ways;
       clean_ways[op_way[1:0]] <= 1'b0;
     end
