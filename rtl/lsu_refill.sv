@@ -556,11 +556,7 @@ module lsu_refill
         row_error_event[copy].valid <= 1'b0;
       else
         row_error_event[copy].valid <= (tag_state == TAG_WRITE) & (row_failing[copy] != 4'd0);
-    end
-  end
 
-  always_ff @(posedge clk) begin
-    for (int copy = 0; copy < 3; copy++) begin
       row_error_event[copy].kind <= 1'b0;
       row_error_event[copy].set <= op_set;
       row_error_event[copy].way[2] <= op_way[2];
