@@ -6,8 +6,10 @@ module xprop_tb;
   localparam int UNKNOWN_CYCLES = 2;     // every input unknown, resets included
   localparam int RESET_CYCLES = 16;      // both resets low
   localparam int SETTLE_CYCLES = 8;      // reset cycles before the first check
-  localparam int IDLE_CYCLES = 400;      // after release, tag walk included
-  localparam int TRAFFIC_CYCLES = 100;   // after the first requests
+  localparam int IDLE_CYCLES = 100;      // after release, tag walk included
+  localparam int TRAFFIC_CYCLES = 500;   // requests on every port
+  localparam int DRAIN_CYCLES = 100;     // L2 still answered, no new requests
+  parameter int SQ_DEPTH = 18;           // must match the design's
 
   logic         clk = 1'b0;
   logic         rst_n;
@@ -62,8 +64,7 @@ module xprop_tb;
   lsu u_dut (.*);
 
   // CONTROL OUTPUTS
-  // Every output that is not a data or address payload. The ready inputs stay low, so a register that
-  // only a handshake would clear keeps an unknown value where its reset is missing.
+  // Every output that is not a data or address payload.
   localparam int CONTROLS = 19;
   logic [CONTROLS-1:0] control;
   string control_name [CONTROLS] = '{
@@ -112,34 +113,6 @@ module xprop_tb;
     {rst_n, cfg_rst_n} = 'x;
   endtask
 
-  // FIRST REQUESTS
-  // One request on each issue port, store data and a configuration read. A register that only a request
-  // reads, such as a walk counter, is seen only then.
-  task automatic first_requests();
-    iss_ld0_valid = 1'b1;
-    iss_ld0_base = 64'h1000;
-    iss_ld0_size = 4'd7;
-    iss_ld0_tag = 8'd1;
-    iss_ld1_valid = 1'b1;
-    iss_ld1_base = 64'h2048;
-    iss_ld1_size = 4'd7;
-    iss_ld1_tag = 8'd2;
-    iss_st_valid = 1'b1;
-    iss_st_base = 64'h3090;
-    iss_st_size = 4'd7;
-    iss_st_tag = 8'd3;
-    std_valid = 1'b1;
-    std_data = 128'h0011_2233_4455_6677_8899_aabb_ccdd_eeff;
-    cfg_arvalid = 1'b1;
-    @(negedge clk);
-    {iss_ld0_valid, iss_ld1_valid, iss_st_valid, std_valid} = '0;
-    xlt_ld0_rpn = 40'h12345;
-    xlt_ld1_rpn = 40'h12345;
-    xlt_st_rpn = 40'h12345;
-    @(negedge clk);
-    cfg_arvalid = 1'b0;
-  endtask
-
   // CLOCK
   // The parent toggles div_phase every core cycle.
   always #0.5555 clk = ~clk;
@@ -148,8 +121,177 @@ module xprop_tb;
     if (!$isunknown(div_phase)) div_phase <= ~div_phase;
   end
 
+  int cycle = 0;                         // counted from the first unknown cycle
+
+  // TRAFFIC
+  // Ten lines share set 5, so the eight ways fill and victims are chosen, and six more lie in sets 6 to 8.
+  // Loads go on both pipes in every cycle. Stores are resent until taken, commits follow every eight cycles.
+  localparam int LINES = 16;
+  bit traffic_on = 1'b0;
+  bit requests_on = 1'b0;
+  logic [39:0] line_rpn [LINES];
+  logic [11:0] line_offset [LINES];
+
+  initial begin
+    for (int line = 0; line < LINES; line++) begin
+      if (line < 10) begin
+        line_rpn[line] = 40'h100 + 40'(line);
+        line_offset[line] = 12'(5 * 64);
+      end else begin
+        line_rpn[line] = 40'h200 + 40'(line % 2);
+        line_offset[line] = 12'((6 + line % 3) * 64);
+      end
+    end
+  end
+
+  function automatic logic [5:0] next_sqid(logic [5:0] sqid);
+    if (sqid[4:0] == 5'(SQ_DEPTH - 1)) return {~sqid[5], 5'd0};
+    return sqid + 6'd1;
+  endfunction
+
+  // Every access stays inside its page. A load may cross into the next line.
+  task automatic pick_access(output logic [63:0] base, output logic [3:0] size, output logic [39:0] rpn);
+    int line = $urandom_range(LINES - 1);
+    base = {52'h7f000 + 52'(line), line_offset[line]} + 64'($urandom_range(60));
+    size = 4'($urandom_range(15));
+    rpn = line_rpn[line];
+  endtask
+
+  logic [39:0] ld0_rpn_next, ld1_rpn_next, st_rpn_next;
+  logic [7:0]  load_tag = 8'd0;
+  logic [5:0]  alloc_sqid = 6'd0;        // next position to allocate
+  logic [5:0]  commit_sqid = 6'd0;       // first store not yet taken
+  int          credits = SQ_DEPTH;
+  bit          store_waiting = 1'b0;     // a store is held until its reject is seen
+  int          store_sent_cycle;
+  logic [63:0] store_base;
+  logic [3:0]  store_size;
+  logic [39:0] store_rpn;
+  logic [5:0]  store_sqid;
+  int          stores_taken = 0;
+  int          loads_sent = 0;
+
+  always @(negedge clk) begin
+    if (traffic_on) begin
+      {iss_ld0_valid, iss_ld1_valid, iss_st_valid, std_valid, cmp_commit_valid} = '0;
+
+      // translation of the previous cycle's requests
+      xlt_ld0_rpn = ld0_rpn_next;
+      xlt_ld1_rpn = ld1_rpn_next;
+      xlt_st_rpn = st_rpn_next;
+
+      // store queue credits
+      if (iss_sq_free === 1'b1) credits++;
+
+      // outcome of the store sent two cycles ago
+      if (store_waiting && cycle == store_sent_cycle + 2 && iss_st_reject === 1'b0) begin
+        store_waiting = 1'b0;
+        stores_taken++;
+        commit_sqid = next_sqid(store_sqid);
+      end
+
+      if (requests_on) begin
+        iss_ld0_valid = 1'b1;
+        pick_access(iss_ld0_base, iss_ld0_size, ld0_rpn_next);
+        iss_ld0_reverse = 1'($urandom_range(1));
+        iss_ld0_tag = load_tag;
+        iss_ld0_sqid = alloc_sqid;
+        iss_ld1_valid = 1'b1;
+        pick_access(iss_ld1_base, iss_ld1_size, ld1_rpn_next);
+        iss_ld1_reverse = 1'($urandom_range(1));
+        iss_ld1_tag = load_tag + 8'd1;
+        iss_ld1_sqid = alloc_sqid;
+        load_tag += 8'd2;
+        loads_sent += 2;
+
+        // new store, its data sent with the first try
+        if (!store_waiting && credits > 0) begin
+          pick_access(store_base, store_size, store_rpn);
+          store_base[5:0] = 6'($urandom_range(48));
+          store_sqid = alloc_sqid;
+          alloc_sqid = next_sqid(alloc_sqid);
+          credits--;
+          std_valid = 1'b1;
+          std_sqid = store_sqid;
+          std_data = {$urandom, $urandom, $urandom, $urandom};
+          store_waiting = 1'b1;
+          store_sent_cycle = cycle - 2;
+        end
+        if (store_waiting && cycle == store_sent_cycle + 2) begin
+          iss_st_valid = 1'b1;
+          iss_st_base = store_base;
+          iss_st_size = store_size;
+          iss_st_reverse = 1'($urandom_range(1));
+          iss_st_tag = load_tag;
+          iss_st_sqid = store_sqid;
+          st_rpn_next = store_rpn;
+          store_sent_cycle = cycle;
+        end
+      end
+
+      if (cycle % 8 == 0 && commit_sqid != cmp_commit_sqid) begin
+        cmp_commit_valid = 1'b1;
+        cmp_commit_sqid = commit_sqid;
+      end
+    end
+  end
+
+  // L2
+  // Miss requests are answered after six cycles with two refill beats. The ready inputs drop in one
+  // cycle of four, so a held request and a held refill beat are seen too.
+  localparam int REFILL_DELAY = 6;
+  int  miss_id [$];
+  int  miss_due [$];
+  bit  request_taken = 1'b0;
+  bit  beat_taken = 1'b0;
+  int  refill_beat = 0;
+  int  misses = 0;
+  int  refills = 0;
+  int  store_throughs = 0;
+  int  results = 0;
+  int  replays = 0;
+
+  always @(posedge clk) begin
+    request_taken = l2_req_valid === 1'b1 && l2_req_ready === 1'b1;
+    beat_taken = l2_rfl_valid === 1'b1 && l2_rfl_ready === 1'b1;
+    if (l2_st_valid === 1'b1 && l2_st_ready === 1'b1) store_throughs++;
+    if (res0_valid === 1'b1 && res0_replay === 1'b0) results++;
+    if (res1_valid === 1'b1 && res1_replay === 1'b0) results++;
+    if (res0_valid === 1'b1 && res0_replay === 1'b1) replays++;
+    if (res1_valid === 1'b1 && res1_replay === 1'b1) replays++;
+    if (request_taken) begin
+      miss_id.push_back(int'(l2_req_id));
+      miss_due.push_back(cycle + REFILL_DELAY);
+      misses++;
+    end
+  end
+
+  always @(negedge clk) begin
+    if (traffic_on) begin
+      if (beat_taken) begin
+        beat_taken = 1'b0;
+        if (refill_beat == 1) begin
+          l2_rfl_valid = 1'b0;
+          refill_beat = 0;
+          refills++;
+          void'(miss_id.pop_front());
+          void'(miss_due.pop_front());
+        end else begin
+          refill_beat = 1;
+          l2_rfl_data = {8{$urandom}};
+        end
+      end
+      if (!l2_rfl_valid && miss_id.size() > 0 && cycle >= miss_due[0]) begin
+        l2_rfl_valid = 1'b1;
+        l2_rfl_id = miss_id[0][0];
+        l2_rfl_data = {8{$urandom}};
+      end
+      l2_req_ready = $urandom_range(3) != 0;
+      l2_st_ready = $urandom_range(3) != 0;
+    end
+  end
+
   // SEQUENCE
-  int cycle = 0;
   int checked = 0;
   int failures = 0;
   bit checking = 1'b0;
@@ -175,9 +317,15 @@ module xprop_tb;
 
     rst_n = 1'b1;
     cfg_rst_n = 1'b1;
-    repeat (IDLE_CYCLES) @(negedge clk);
-    first_requests();
+    cfg_arvalid = 1'b1;
+    repeat (2) @(negedge clk);
+    cfg_arvalid = 1'b0;
+    repeat (IDLE_CYCLES - 2) @(negedge clk);
+    traffic_on = 1'b1;
+    requests_on = 1'b1;
     repeat (TRAFFIC_CYCLES) @(negedge clk);
+    requests_on = 1'b0;
+    repeat (DRAIN_CYCLES) @(negedge clk);
 
     for (int index = 0; index < CONTROLS; index++) begin
       if (unknown_cycles[index] > 0) begin
@@ -186,8 +334,14 @@ module xprop_tb;
                  control_name[index], unknown_cycles[index], checked, first_unknown[index], last_unknown[index]);
       end
     end
-    $display("xprop: %0d control outputs checked in %0d cycles, from cycle %0d of the reset through %0d idle cycles and %0d after the first requests",
-             CONTROLS, checked, SETTLE_CYCLES, IDLE_CYCLES, TRAFFIC_CYCLES);
+    $display("xprop: %0d control outputs checked in %0d cycles, from cycle %0d of the reset through %0d idle cycles, %0d of traffic and %0d of drain",
+             CONTROLS, checked, SETTLE_CYCLES, IDLE_CYCLES, TRAFFIC_CYCLES, DRAIN_CYCLES);
+    $display("xprop: traffic of %0d loads, %0d results, %0d replays, %0d stores taken, %0d miss requests, %0d refills, %0d store-throughs",
+             loads_sent, results, replays, stores_taken, misses, refills, store_throughs);
+    if (results == 0 || misses == 0 || refills == 0 || stores_taken == 0 || store_throughs == 0) begin
+      failures++;
+      $display("xprop: the traffic did not reach the cache, the L2 and the store queue");
+    end
     if (failures == 0) $display("XPROP PASS");
     else $error("XPROP FAIL: %0d control outputs were unknown", failures);
     $finish;
