@@ -181,6 +181,7 @@ module lsu_tb;
   int            gen_window = 24;
   int            gen_rate = 2;
   bit            gen_alias = 1;
+  bit            gen_spread;                 // also sets one index bit away from the usual lines
   bit            gen_running;
 
   // PORT ASSERTIONS
@@ -487,6 +488,8 @@ module lsu_tb;
       page = ALIAS_PAGE;
     if (gen_sets.size() > 0)
       set = gen_sets[lsu_random::range(0, gen_sets.size() - 1)];
+    else if (gen_spread && lsu_random::chance(50))
+      set = lsu_random::range(0, gen_lines - 1) ^ (1 << lsu_random::range(0, 5));
     else
       set = lsu_random::range(0, gen_lines - 1);
     offset = set * 64 + lsu_random::range(0, 63);
@@ -633,14 +636,20 @@ module lsu_tb;
   endtask
 
   // SETUP
+  // Pages 1 to 14 differ from page 0 in one bit of the page number each, spread over all 40 bits,
+  // so that tag and forwarding compares meet near misses. The alias page shares page 0's number.
   function automatic void map_pages();
+    bit [39:0] base;
     bit [39:0] rpn;
     bit [63:0] address;
+    base = 40'(lsu_random::next());
     for (int page = 0; page <= PAGES; page++) begin
-      rpn = 40'(lsu_random::next());
-      rpn[7:0] = 8'(page * 17 + 3);
-      if (page == ALIAS_PAGE)
-        rpn = model.rpn_of(va(0, 0));
+      if (page == 0 || page == ALIAS_PAGE)
+        rpn = base;
+      else if (page < ALIAS_PAGE)
+        rpn = base ^ (40'd1 << (page == 14 ? 39 : 3 * page - 2));
+      else
+        rpn = 40'(lsu_random::next());
       address = va(page, 0);
       model.map_page(address[63:12], rpn);
     end

@@ -250,7 +250,45 @@
     op = load(va(1, 320), 7);
     wait_idle();
 
+    // loads on either pipe whose second block or second line holds an older store's bytes
+    for (int round = 0; round < 4; round++) begin
+      core.auto_commit = 0;
+      store(first, va(0, 64 * 6 + 16 * (round % 4) + 2), 3);
+      store(second, va(1, 64 * 7 + 2), 5, round % 2);
+      op = load(va(0, 64 * 6 + 16 * (round % 4) - 6), 11, round % 2, 1);
+      op = load(va(0, 64 * 6 + 16 * (round % 4) - 6), 15, 0, 0);
+      op = load(va(1, 64 * 6 + 60), 9, 0, round % 2);
+      op = load(va(1, 64 * 6 + 58), 15, 1, 1 - round % 2);
+      wait_cycles(40);
+      core.auto_commit = 1;
+      wait_idle();
+    end
+
+    // the same with the store data late, so that loads whose second block waits for it replay
+    for (int round = 0; round < 4; round++) begin
+      store(first, va(0, 64 * 6 + 16 * round + 2), 3);
+      first.data_earliest = cycle + 30;
+      store(second, va(1, 64 * 7 + 4 * round), 5, round % 2);
+      second.data_earliest = cycle + 30;
+      for (int index = 0; index < 4; index++) begin
+        op = load(va(0, 64 * 6 + 16 * round - 6 + index), 11, index % 2, 1);
+        op = load(va(1, 64 * 6 + 58 + index), 9, 0, 1);
+        op = load(va(0, 64 * 6 + 16 * round - 4 + index), 15, 0, 0);
+      end
+      wait_idle();
+    end
+
+    // a store and a load one block-index bit apart must not meet
+    for (int bit_index = 0; bit_index < 8; bit_index++)
+      for (int pipe = 0; pipe < 2; pipe++) begin
+        store(first, va(0, 16 * 3 + 4), 7);
+        op = load(va(0, (16 * 3 ^ (16 << bit_index)) + 4), 7, 0, 1 - pipe);
+        op = load(va(0, (16 * 3 ^ (16 << bit_index)) - 4), 15, 0, pipe);
+        wait_idle();
+      end
+
     // the queue wraps many times under random traffic with slow commits
+    gen_spread = 1;
     gen_pages = 2;
     gen_lines = 3;
     gen_load_percent = 55;
@@ -454,6 +492,30 @@
     l2.delay_min = 10;
     l2.delay_max = 40;
 
+    // every way of set 63 and of the six sets one index bit away holds a line, and every
+    // doubleword of every line reads back, so no two bank or tag rows can share storage
+    fast_l2();
+    for (int bit_index = -1; bit_index < 6; bit_index++)
+      for (int page = 0; page < 8; page++) begin
+        while (core.window.size() >= 24)
+          wait_cycles(1);
+        op = load(va(page, (bit_index < 0 ? 63 : 63 ^ (1 << bit_index)) * 64), 15, page % 2);
+      end
+    wait_idle();
+    for (int bit_index = -1; bit_index < 6; bit_index++)
+      for (int page = 0; page < 8; page++)
+        for (int block = 0; block < 4; block++) begin
+          while (core.window.size() >= 24)
+            wait_cycles(1);
+          op = load(va(page, (bit_index < 0 ? 63 : 63 ^ (1 << bit_index)) * 64 + 16 * block), 15, 0, block % 2);
+        end
+    wait_idle();
+    l2.req_ready_percent = 70;
+    l2.st_ready_percent = 70;
+    l2.rfl_gap_percent = 20;
+    l2.delay_min = 10;
+    l2.delay_max = 40;
+
     // random traffic in one set with store-throughs to lines that miss
     gen_pages = 12;
     gen_sets = '{7};
@@ -551,9 +613,9 @@
     second = load(va(10, 31 * 64 + 16), 15);
     wait_cycles(20);
     l2.hold_req_ready = 0;
-    wait_cycles(20);
+    wait_cycles(100);
     l2.hold_line_valid = 0;
-    wait_cycles(400);
+    wait_cycles(300);
 
     // a second reset with traffic running
     core_reset(3);
@@ -584,8 +646,11 @@
         wait_cycles(2);
         release_core_reset();
       end
+      wait_cycles(70);
+      op = load(va(11 + round, (39 + round) * 64), 15);
+      second = load(va(13 + round, (41 + round) * 64), 15);
+      wait_cycles(60);
       l2.hold_second_beats = 0;
-      wait_cycles(80);
       wait_idle();
       l2.hold_refills = 1;
       count_before = l2.requests;
@@ -658,6 +723,7 @@
   task automatic test_parity();
     lsu_op     op;
     lsu_op     finder;
+    lsu_op     first_store;
     int        set;
     int        count_before;
     int        count_after;
@@ -753,6 +819,50 @@
     op = load(va(6, 24 * 64), 15);
     op = load(va(8, 26 * 64), 15);
     wait_idle();
+
+    // a row read-modify-write in set 50 finds a flipped way and writes it invalid, and the next
+    // tag operation, a victim invalidation in set 52, must not take the hit of a pending store on
+    // way 0 of set 52: after that store is released its bytes must read back from the cache
+    fast_l2();
+    op = load(va(4, 52 * 64), 15, 0, 0);
+    wait_idle();
+    model.mark_parity_set(50);
+    cfg_write(REG_ERROR_STATUS, 32'h1);
+    l2.hold_refills = 1;
+    op = load(va(5, 50 * 64), 7, 0, 0);
+    wait_miss_taken(line_of(5, 50 * 64));
+    wait_cycles(8);
+    cfg_write(REG_INJECT, 32'h3);
+    l2.hold_refills = 0;
+    wait_done(op);
+    wait_cycles(10);
+    cfg_expect(REG_INJECT, 32'h2);
+    core.auto_commit = 0;
+    store(first_store, va(4, 52 * 64 + 8), 7);
+    wait_stores_ready();
+    l2.hold_refills = 1;
+    finder = load(va(6, 50 * 64), 7, 0, 0);
+    wait_miss_taken(line_of(6, 50 * 64));
+    wait_cycles(8);
+    op = load(va(7, 52 * 64 + 32), 7, 0, 0);
+    wait_miss_taken(line_of(7, 52 * 64));
+    wait_cycles(8);
+    l2.hold_refills = 0;
+    core.auto_commit = 1;
+    wait_idle();
+    for (int pipe = 0; pipe < 2; pipe++)
+      op = load(va(4, 52 * 64 + 8), 7, 0, pipe);
+    op = load(va(4, 52 * 64), 15, 1, 1);
+    wait_idle();
+    wait_cycles(10);
+    cfg_expect(REG_ERROR_STATUS, 32'h1, 32'h1);
+    cfg_expect(REG_ERROR_INFO, error_info(finder.tag, 0, 1, 0, 50));
+    cfg_write(REG_ERROR_STATUS, 32'h1);
+    l2.req_ready_percent = 70;
+    l2.st_ready_percent = 70;
+    l2.rfl_gap_percent = 20;
+    l2.delay_min = 4;
+    l2.delay_max = 24;
 
     // copy 3 changes no tag write, and arm still clears
     set = 45;
@@ -872,7 +982,8 @@
   // RANDOM
   task automatic test_random();
     cycle_limit = 9000;
-    gen_pages = 4;
+    gen_spread = 1;
+    gen_pages = 6;
     gen_lines = 8;
     gen_flush_permille = 8;
     gen_split_percent = 6;
