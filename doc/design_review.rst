@@ -82,7 +82,7 @@ fixes are part of *Gallinule-LSU specification* and *Gallinule-LSU interface*.
        a bank column 198 um tall, which together need 311.6 um of a 277 um core. Channels of
        about 11 um get no taps.
      - medium
-     - Macros abut within a stack, stacks stand 14 um apart or flush with an edge, and the
+     - Macros stand 0.48 um apart within a stack, stacks stand 14 um apart or flush with an edge, and the
        specification gives coordinates that fit.
      - floorplan check in CI, placed run
    * - DR-9

@@ -92,7 +92,11 @@ does not depend on it. After the first synthesis we set it to the value whose ce
 comes nearest 47,000, record the count per unit against the table above, and freeze it
 with the outline at RTL freeze. Synthesis of the complete RTL gave 39,600 cells at 12,
 44,600 at 16, 47,100 at 18 and 49,500 at 20, so ``SQ_DEPTH`` is 18 (run synth-1 in the
-run table). The port widths do not change with the depth, but the
+run table).
+
+The RTL is frozen at ``SQ_DEPTH`` 18 with the outline of 189.432 by 284.31 um given under
+Floorplan. After the freeze every RTL change needs a reason from a report, a review or a
+failing test, named in its commit. The port widths do not change with the depth, but the
 meaning of a queue position does (see *Gallinule-LSU interface*, section Store queue
 positions), so the parent is built for the same value.
 
@@ -432,10 +436,9 @@ Floorplan
 =========
 
 The outline is a 2:3 rectangle whose long edge faces west toward the register file, sized
-for 53% utilization (standard cells, taps and macros over the core) and fixed at RTL
-freeze. The floorplan script computes it from the synthesized netlist, counting every flop
-at the area of its scan twin, until the outline is frozen. Until the first synthesis we
-size it from our estimate of about 6,500 um2 of standard cells after scan.
+for 53% utilization (standard cells, taps and macros over the core). The floorplan script
+computes it from the synthesized netlist, counting every flop at the area of its scan
+twin, and the outline was frozen with the RTL at the figures below.
 
 .. list-table::
    :header-rows: 1
@@ -453,54 +456,57 @@ size it from our estimate of about 6,500 um2 of standard cells after scan.
    * - Macro area
      - 20,572.4 um2
      - sum of the two
+   * - Standard cells after scan
+     - 7,943 um2
+     - frozen netlist, each flop at its scan twin's area
    * - Core area
-     - 51,080 um2
-     - (20,572 + 6,500) / 0.53
+     - 53,857 um2
+     - (20,572 + 7,943) / 0.53, then rounded to whole sites and rows
    * - Core width (north edge)
-     - 184.57 um
-     - square root of (51,080 / 1.5) = 184.54, rounded up to 3,418 sites of 0.054 um
+     - 189.432 um
+     - square root of (53,802 / 1.5) = 189.39, rounded up to 3,508 sites of 0.054 um
    * - Core height (west edge)
-     - 277.02 um
-     - 1.5 x 184.54 = 276.80, rounded up to 1,026 rows of 0.27 um
-   * - Utilization
-     - 52.9%
-     - 27,072 / (184.57 x 277.02)
+     - 284.31 um
+     - 1.5 x 189.39 = 284.09, rounded up to 1,053 rows of 0.27 um
    * - Die margin
      - 2.16 um
      - 40 sites or 8 rows on each side, for the pins
    * - Tag stack
-     - 33.25 x 93.6 um
-     - two macros abutted
+     - 33.25 x 94.08 um
+     - two macros 0.48 um apart
    * - Bank column
-     - 16.72 x 168 um
-     - four macros abutted
+     - 16.72 x 169.44 um
+     - four macros 0.48 um apart
+
+The macros of a stack stand 0.48 um apart rather than abutted. Their pins lie within
+0.05 um of the top and bottom edges, and with the macros abutted the router left 21
+violations at every seam of a stack (run route-1). With the gap it left none.
 
 Macro placement
 ---------------
 
 The macros sit in the east, and the logic that talks to issue and results fills a band
-along the west edge. The figures below are for the estimated outline, and the macro script
-recomputes them from the real one.
+along the west edge. Coordinates are in the core, and the macro script computes them from
+the outline.
 
 * The logic band is 50 um wide along the west edge and holds the issue and result port
   registers, the address generators, the store queue, forwarding and the funnels.
-* The three tag stacks stand flush with the north edge, from y = 183.4 um, with their pins
-  (left edge, M4) facing west. From the west they hold load pipe 0, load pipe 1 and the
-  store pipe. The first stands at x = 50 um facing the logic band, the third is flush with
-  the east edge at x = 151.32 um, and the second halves the space between them at
-  x = 100.66 um, which leaves two channels of 17.41 um.
+* The three tag stacks stand flush with the north edge, from y = 190.224 um, with their
+  pins (left edge, M4) facing west. From the west they hold load pipe 0, load pipe 1 and
+  the store pipe. The first stands at x = 50 um facing the logic band, the third is flush
+  with the east edge at x = 156.182 um, and the second halves the space between them at
+  x = 103.091 um, which leaves two channels of 19.84 um.
 * The four bank columns stand flush with the south edge at x = 50 (MY), 80.72, 111.44
-  (MY) and 142.16 um. A pair of columns holds four banks, one per row of 42 um, and the
-  mirrored column faces the 14 um channel of its pair, where the bank logic sits. The
+  (MY) and 142.16 um. A pair of columns holds four banks, one per row of 42.48 um, and
+  the mirrored column faces the 14 um channel of its pair, where the bank logic sits. The
   arbiter and crossbars sit in the 14 um channel between the pairs.
-* The L2 logic fills the band of 25.69 um between the last bank column and the east edge.
+* The L2 logic fills the band of 30.55 um between the last bank column and the east edge,
+  and its port registers are held there by a placement region.
 * The configuration block sits along the south edge beside the scan ports.
-* Macros abut within a stack, stacks stand at least 14 um apart or flush with a core
-  edge, and the macros are on track in R0 or MY only. We keep 14 um because rows in a
-  narrower channel, after the row halo beside each macro, are too short to receive taps,
-  and sign-off wants every cell within 30 um of a tap.
-
-The fit is tight in both directions.
+* Stacks stand at least 14 um apart or flush with a core edge, and the macros are on
+  track in R0 or MY only. We keep 14 um because rows in a narrower channel, after the row
+  halo beside each macro, are too short to receive taps, and sign-off wants every cell
+  within 30 um of a tap.
 
 .. list-table::
    :header-rows: 1
@@ -510,21 +516,18 @@ The fit is tight in both directions.
      - Sum
      - Against the core
    * - Vertical, banks below tags
-     - 168 + 14 + 93.6 = 275.6 um
-     - 1.42 um spare of 277.02, so the gap is 15.42 um
+     - 169.44 + 14 + 94.08 = 277.52 um
+     - 6.79 um spare of 284.31, so the gap is 20.78 um
    * - Horizontal, bank row
      - 50 + 4 x 16.72 + 3 x 14 = 158.88 um
-     - 25.69 um left for the L2 band
+     - 30.55 um left for the L2 band
    * - Horizontal, tag row
      - 50 + 3 x 33.25 + 2 x 14 = 177.75 um
-     - 6.82 um spare, shared by the two tag channels
+     - 11.68 um spare, shared by the two tag channels
 
-The arrangement therefore needs a core at least 275.6 um high, which at 2:3 and 53% means
-at least 6,265 um2 of standard cells after scan. If the first synthesis comes in below
-that, for example at a depth of 12, this arrangement does not fit the outline and the
-floorplan must be redrawn before the outline is frozen. The macro script stops with an
-error when a channel, the L2 band or the gap between banks and tags falls under 14 um,
-and the floorplan check in CI holds the placed design to these rules.
+The macro script stops with an error when a channel, the L2 band or the gap between banks
+and tags falls under 14 um, and the floorplan check in CI holds the placed design to these
+rules.
 
 Distances
 ---------
