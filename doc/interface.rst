@@ -665,6 +665,14 @@ in cycle ``n`` and taken must return its data without replay when all of these h
 * no other load of the same set, presented from that refill up to cycle ``n``, returned
   replay, was a first piece or was killed by a flush.
 
+One shared rotator moves store data into lanes, one entry per cycle, oldest first, once an
+entry has both its address and its data. The three cycles of the second condition hold
+while at most six entries wait for the rotator at once. A burst in which seven or more
+stores complete their address and data within a few cycles can leave the youngest of them
+unmoved for longer, and a load behind it may then replay although the second condition
+holds. This is a known limit of the single rotator, which the testbench's traffic does
+not reach.
+
 Store queue positions
 =====================
 
