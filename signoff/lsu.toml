@@ -80,15 +80,27 @@ reason = "only the page offset and the carry into it are used; the page number c
 [[allow]]
 what = "unread_input"
 names = [
-  "cfg_awaddr[0]", "cfg_awaddr[1]", "cfg_araddr[0]", "cfg_araddr[1]", "cfg_wdata[3]", "cfg_wdata[4]", "cfg_wdata[5]", "cfg_wdata[6]",
+  "cfg_wdata[3]", "cfg_wdata[4]", "cfg_wdata[5]", "cfg_wdata[6]",
   "cfg_wdata[7]", "cfg_wdata[8]", "cfg_wdata[9]", "cfg_wdata[10]", "cfg_wdata[11]", "cfg_wdata[12]", "cfg_wdata[13]", "cfg_wdata[14]",
   "cfg_wdata[15]", "cfg_wdata[16]", "cfg_wdata[17]", "cfg_wdata[18]", "cfg_wdata[19]", "cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]",
   "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]",
   "cfg_wdata[31]", "cfg_wstrb[1]", "cfg_wstrb[2]", "cfg_wstrb[3]",
 ]
-reason = "the registers are word aligned, and a write acts only on bits 2 to 0 of its low byte"
+reason = "a write acts only on bits 2 to 0 of its low byte, the only writable bits of the register map"
 
 [[allow]]
 what = "unread_input"
-names = ["iss_st_sqid[5]", "std_sqid[5]"]
-reason = "a store names its own queue position, so the wrap bit is not needed to find the entry"
+names = ["std_sqid[5]"]
+reason = "store data names its own queue position, so the wrap bit is not needed to find the entry"
+
+# CONSTANT OUTPUTS
+[[allow]]
+what = "constant_output"
+names = ["cfg_bresp[0]", "cfg_rresp[0]", "cfg_rdata[24]", "cfg_rdata[25]", "cfg_rdata[28]", "cfg_rdata[29]", "cfg_rdata[31]"]
+reason = "responses are OKAY or SLVERR, whose low bit is 0, and no register has a 1 in these bits (the ID register's top byte is 0x4C)"
+
+# SCAN LOCKUP
+[[allow]]
+what = "latch"
+names = ["scan_lockup_0"]
+reason = "lockup latch where the scan chain passes from the cfg_clk flops to the clk flops"
