@@ -4,7 +4,7 @@ FUNC_SDC = constraints/lsu_func.sdc
 SHIFT_SDC = constraints/lsu_shift.sdc
 SIGNOFF_CONFIG = signoff/lsu.toml
 
-.PHONY: all synth synth-units equiv equiv-placed design bench early signoff ci
+.PHONY: all synth synth-units equiv equiv-placed design bench early signoff test ci
 
 all: synth
 
@@ -37,8 +37,33 @@ bench:
 early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) -j $(THREADS) --out build/signoff/early
 
-signoff:
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/full
+# The routed design, its hand-off views, sign-off and the project's own checks. Every step runs, and
+# the target fails at the end if any of them failed.
+FINAL_DIR = build/flow/results/asap7/$(TOP)/base
+FINAL_DEF = $(FINAL_DIR)/6_final.def
+FINAL_NETLIST = $(FINAL_DIR)/6_final.v
+FINAL_SPEF = $(FINAL_DIR)/6_final_slow.spef
+
+signoff: final views
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/full || status=1; \
+	$(MAKE) --no-print-directory check-floorplan || status=1; \
+	$(MAKE) --no-print-directory scan-shift PLACED_NETLIST=$(FINAL_NETLIST) || status=1; \
+	$(MAKE) --no-print-directory xprop xprop-netlist || status=1; \
+	$(MAKE) --no-print-directory insertion-delay CLOCK_TREE_DEF=$(FINAL_DEF) CLOCK_TREE_SPEF=$(FINAL_SPEF) || status=1; \
+	$(MAKE) --no-print-directory vt-mix VT_MIX_INPUT=$(FINAL_DEF) || status=1; \
+	exit $$status
+
+# The checks of every landing: the bench with mutants and coverage, the flow through placement with its
+# floorplan check, the own simulations, equivalence of the placed netlist and early sign-off.
+test:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage,goals -j $(THREADS) --out build/signoff/ci-bench
+	$(MAKE) synth
+	$(MAKE) place FLOW_THREADS=$(THREADS)
+	$(MAKE) check-floorplan FLOW_THREADS=$(THREADS)
+	$(MAKE) scan-shift xprop xprop-netlist vt-mix
+	$(MAKE) equiv-placed
+	$(MAKE) early
 
 ci:
 	.ci/run
