@@ -25,7 +25,7 @@ FLOW_STAGES = 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorp
 	3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 3_4_place_resized 3_5_place_dp
 
 .PHONY: flow-netlist floorplan place place-defs place-report place-congestion place-picture check-floorplan flow-clean
-.PHONY: cts grt route final flow-settings
+.PHONY: cts grt route final flow-settings views route-picture
 
 # STAGE SETTINGS
 # flow/config.mk is ordered by stage. Each stage restarts when its own part of it, or one of its own
@@ -52,11 +52,12 @@ $(FLOW_SETTINGS)/%.mk: flow-settings
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # The stock flow is told that its own synthesis results are current (-o), so a new netlist, new
-# constraints or new placement settings start the flow afresh here.
+# constraints or new placement settings start the flow afresh here. Only the base variant is cleared,
+# so results kept beside it in other variant folders stay.
 flow-netlist: $(FLOW_RESULTS)/1_2_yosys.v
 
 $(FLOW_RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST) $(FLOW_SDC) $(FLOW_SETTINGS)/place.mk $(PLACE_SCRIPTS)
-	rm -rf $(FLOW_BUILD)/results $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports $(FLOW_BUILD)/objects
+	rm -rf $(FLOW_RESULTS) $(FLOW_REPORTS) $(FLOW_BUILD)/logs/asap7/lsu/base $(FLOW_BUILD)/objects/asap7/lsu/base
 	mkdir -p $(FLOW_RESULTS)
 	cp $(FLOW_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc
 	cp $(SYNTH_NETLIST) $@
@@ -78,28 +79,22 @@ $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/1_2_yosys.v
 write_stage_def = ODB_FILE=$(FLOW_RESULTS)/$(1).odb DEF_FILE=$(FLOW_RESULTS)/$(1).def \
 	$(LAYPNR) -exit -no_splash $(abspath flow/write_def.tcl) > $(FLOW_BUILD)/$(1).def.log 2>&1
 
-cts: $(FLOW_RESULTS)/4_cts.def
+cts: $(FLOW_RESULTS)/4_cts.odb
 
 $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(FLOW_SETTINGS)/cts.mk $(CTS_SCRIPTS)
 	$(ORFS) do-cts
-
-$(FLOW_RESULTS)/4_cts.def: $(FLOW_RESULTS)/4_cts.odb
 	$(call write_stage_def,4_cts)
 
-grt: $(FLOW_RESULTS)/5_1_grt.def
+grt: $(FLOW_RESULTS)/5_1_grt.odb
 
 $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_SETTINGS)/grt.mk $(GRT_SCRIPTS)
 	$(ORFS) do-5_1_grt
-
-$(FLOW_RESULTS)/5_1_grt.def: $(FLOW_RESULTS)/5_1_grt.odb
 	$(call write_stage_def,5_1_grt)
 
-route: $(FLOW_RESULTS)/5_route.def
+route: $(FLOW_RESULTS)/5_route.odb
 
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_SETTINGS)/route.mk $(ROUTE_SCRIPTS)
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
-
-$(FLOW_RESULTS)/5_route.def: $(FLOW_RESULTS)/5_route.odb
 	$(call write_stage_def,5_route)
 
 final: $(FLOW_RESULTS)/6_final.gds
@@ -107,6 +102,42 @@ final: $(FLOW_RESULTS)/6_final.gds
 $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb $(FLOW_SETTINGS)/final.mk $(FINAL_SCRIPTS)
 	$(ORFS) do-finish
 	$(ORFS) do-gds
+
+# HAND-OFF VIEWS
+# Each corner's timing view is written in a session of its own, from constraints without the input
+# drivers, since the model would count a driver into every arc.
+VIEWS_DIR = $(FLOW_BUILD)/views
+VIEW_LEFS = $(call flow_variable,TECH_LEF) $(call flow_variable,SC_LEF) $(call flow_variable,ADDITIONAL_LEFS)
+
+views: $(FLOW_RESULTS)/6_final.gds
+	rm -rf $(VIEWS_DIR)
+	mkdir -p $(VIEWS_DIR)
+	grep -v '^set_driving_cell' $(FLOW_SDC) > $(VIEWS_DIR)/lsu_views.sdc
+	! grep -q 'set_driving_cell' $(VIEWS_DIR)/lsu_views.sdc
+	lefs="$(VIEW_LEFS)"; \
+	for corner in slow fast; do \
+	  libs="$$($(ORFS) print-$$(echo $$corner | tr a-z A-Z)_LIB_FILES 2>/dev/null | sed -n 's/^[A-Z_]*: //p')"; \
+	  test -n "$$libs" || { echo "views: no Liberty files for $$corner"; exit 1; }; \
+	  VIEW_CORNER=$$corner VIEW_LEFS="$$lefs" VIEW_LIBS="$$libs" VIEW_ODB=$(FLOW_RESULTS)/6_final.odb \
+	  VIEW_SDC=$(VIEWS_DIR)/lsu_views.sdc VIEW_SPEF=$(FLOW_RESULTS)/6_final_$$corner.spef \
+	  VIEW_LIB=$(VIEWS_DIR)/lsu_$$corner.lib VIEW_LEF=$$(test $$corner = slow && echo $(VIEWS_DIR)/lsu.lef) \
+	    $(LAYPNR) -exit -no_splash -threads $(FLOW_THREADS) $(abspath flow/views.tcl) \
+	    > $(VIEWS_DIR)/views_$$corner.log 2>&1 || { tail -5 $(VIEWS_DIR)/views_$$corner.log; exit 1; }; \
+	  test -s $(VIEWS_DIR)/lsu_$$corner.lib || { echo "views: no timing view for $$corner"; exit 1; }; \
+	  cp $(FLOW_RESULTS)/6_final_$$corner.spef $(VIEWS_DIR)/lsu_$$corner.spef; \
+	done
+	test -s $(VIEWS_DIR)/lsu.lef
+	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS_DIR)/lsu.gds
+	cp $(FLOW_RESULTS)/6_final.v $(VIEWS_DIR)/lsu.v
+	cp $(FLOW_SDC) $(VIEWS_DIR)/lsu.sdc
+	ls -l $(VIEWS_DIR)
+
+route-picture: $(FLOW_RESULTS)/6_final.gds
+	DEF_FILE=$(FLOW_RESULTS)/6_final.def PICTURE_FILE=$(FLOW_BUILD)/lsu_route.png HIDDEN_LAYERS="M1 V1 M8 V8" \
+	CELL_LEFS="$(call flow_variable,SC_LEF) $(call flow_variable,ADDITIONAL_LEFS)" \
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash -threads $(FLOW_THREADS) $(abspath flow/picture.tcl) \
+	  > $(FLOW_BUILD)/route_picture.log 2>&1
+	convert $(FLOW_BUILD)/lsu_route.png -resize 480x -colors 64 $(FLOW_BUILD)/lsu_route_small.png
 
 # The flow's databases are laypnr's own: a DEF of each stage serves OpenROAD and sign-off.
 place-defs:
