@@ -9,6 +9,10 @@ set band $::env(LOGIC_BAND_WIDTH)
 set pin_pitch [expr {double([[[[ord::get_db] getTech] findLayer M4] getPitch]) / $dbu}]
 set channel $::env(MACRO_CHANNEL)
 
+# The fakeram pins reach within 0.05 um of the macro's top and bottom edges, so macros that touch
+# leave the router no legal way into them. Macros in a stack stand this far apart.
+set stack_gap $::env(MACRO_STACK_GAP)
+
 # FIND THE SRAMS
 # Banks and tag copies are told apart by master, and numbered by the index that follows
 # "bank" or "tag" in the instance path.
@@ -55,7 +59,7 @@ foreach pipe [lsort -integer [dict keys $tags]] {
   set level 1
   foreach inst [lsort -command by_name [dict get $tags $pipe]] {
     # The SRAM pins sit on the M4 pitch, so the stack is rounded down onto it to stay in the core.
-    set y [expr {floor(($core_ury - $level * $tag_height) / $pin_pitch + 1e-6) * $pin_pitch}]
+    set y [expr {floor(($core_ury - $level * $tag_height - ($level - 1) * $stack_gap) / $pin_pitch + 1e-6) * $pin_pitch}]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0
     incr level
   }
@@ -73,12 +77,12 @@ for {set column 0} {$column < 4} {incr column} {
 }
 set east_band [expr {$core_urx - [lindex $bank_columns end] - $bank_width}]
 if {$east_band < $channel} { error "macros: east band $east_band um is under $channel um" }
-set middle_gap [expr {$core_ury - 2 * $tag_height - $core_lly - 4 * $bank_height}]
+set middle_gap [expr {$core_ury - 2 * $tag_height - $core_lly - 4 * $bank_height - 4 * $stack_gap}]
 if {$middle_gap < $channel} { error "macros: gap between banks and tags $middle_gap um is under $channel um" }
 
 foreach bank [lsort -integer [dict keys $banks]] {
   set pair [expr {$bank / 4}]
-  set y [expr {$core_lly + ($bank % 4) * $bank_height}]
+  set y [expr {$core_lly + ($bank % 4) * ($bank_height + $stack_gap)}]
   set pieces [lsort -command by_name [dict get $banks $bank]]
   place_macro -macro_name [[lindex $pieces 0] getName] \
     -location [list [lindex $bank_columns [expr {2 * $pair}]] $y] -orientation MY
@@ -88,3 +92,19 @@ foreach bank [lsort -integer [dict keys $banks]] {
 
 puts [format "Macros: tag channel %.2f um, east band %.2f um, gap between banks and tags %.2f um" \
   $tag_channel $east_band $middle_gap]
+
+# TAG PIN FACES
+# Each tag SRAM brings about 520 pins out of its 46.8 um west face on M4, and global routing overflowed
+# in front of it. A partial blockage keeps cells thin there, so the wires leaving the pins have room.
+# It ends half a micron short of the halo, where the row end caps stand.
+set halo [lindex $::env(MACRO_PLACE_HALO) 0]
+set face_width $::env(TAG_FACE_KEEPOUT)
+set face_density $::env(TAG_FACE_DENSITY)
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] != "fakeram7_64x256"} continue
+  set box [$inst getBBox]
+  set face_x [expr {[$box xMin] - round(($halo + 0.5) * $dbu)}]
+  set blockage [odb::dbBlockage_create $block [expr {$face_x - round($face_width * $dbu)}] [$box yMin] \
+    $face_x [$box yMax]]
+  $blockage setMaxDensity $face_density
+}

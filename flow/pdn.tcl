@@ -37,10 +37,19 @@ add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing $strap_spacing 
   -offset [expr {[lindex $bank_centers 0] - $set_width / 2.0 - $core_llx}] \
   -number_of_straps [expr {2 * [llength $bank_centers] - 1}]
 
+# A band that holds a tag SRAM gets at most 16 um between straps of a net, so that at least two of
+# each net cross the SRAM, whose supply pins run on M4 across its 33 um width.
+set sram_pitch 16.0
 set bank_from [expr {[lindex $bank_centers 0] - $bank_pitch}]
 set bank_to [expr {[lindex $bank_centers end] + $bank_pitch}]
 foreach {from to} [list $core_llx $bank_from $bank_to $core_urx] {
-  set count [expr {int(ceil(($to - $from) / $logic_pitch))}]
+  set band_pitch $logic_pitch
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] != "fakeram7_64x256"} continue
+    set box [$inst getBBox]
+    if {[$box xMax] / double($dbu) > $from && [$box xMin] / double($dbu) < $to} { set band_pitch $sram_pitch }
+  }
+  set count [expr {int(ceil(($to - $from) / $band_pitch))}]
   set pitch [expr {($to - $from) / $count}]
   add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing $strap_spacing -pitch $pitch \
     -offset [expr {$from + $pitch / 2.0 - $set_width / 2.0 - $core_llx}] -number_of_straps $count
@@ -55,6 +64,7 @@ add_pdn_connect -grid core -layers {M2 M9} -max_rows 1 -max_columns 1
 define_pdn_grid -name srams -macro -cells {fakeram.*} -halo 2.0 -voltage_domains CORE
 add_pdn_stripe -grid srams -layer M8 -width $strap_width -spacing $strap_spacing -pitch 10.5 -offset 1.0
 # The default cut arrays of the upper vias stand closer than the spacing rules of V6 and V8 allow,
-# so every cut of the SRAM stacks keeps the pitch that V8 needs.
-add_pdn_connect -grid srams -layers {M4 M9} -cut_pitch 0.114
+# so every cut of the SRAM stacks keeps the pitch that V8 needs. A stack under a full strap would
+# leave M7 pads 1.5 um wide, over the 0.64 um that M7 allows, so its arrays keep to six cuts (0.62 um).
+add_pdn_connect -grid srams -layers {M4 M9} -cut_pitch 0.114 -max_columns 6
 add_pdn_connect -grid srams -layers {M8 M9} -cut_pitch 0.114

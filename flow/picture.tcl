@@ -6,9 +6,12 @@ foreach lef $::env(CELL_LEFS) {
 }
 read_def $::env(DEF_FILE)
 
-# CELLS, MACROS AND THE M9 STRAPS ONLY
+# LAYERS SHOWN
+# By default cells, macros and the M9 straps only.
+set hidden {M1 M2 M3 M4 M5 M6 M7 M8 V1 V2 V3 V4 V5 V6 V7 V8}
+if {[info exists ::env(HIDDEN_LAYERS)]} { set hidden $::env(HIDDEN_LAYERS) }
 set options {}
-foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 V1 V2 V3 V4 V5 V6 V7 V8} {
+foreach layer $hidden {
   lappend options -display_option [list "Layers/$layer" false]
 }
 save_image {*}$options -resolution 0.2 $::env(PICTURE_FILE)

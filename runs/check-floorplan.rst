@@ -43,3 +43,26 @@ edge to y < 188.7 um and leaves the other edges whole, since their pins are on M
 obstructions.
 
 Not covered by a bad input yet: the outline ratio and the count of SRAMs.
+
+Stack gap
+---------
+
+Since route-1 the macros of a stack stand ``MACRO_STACK_GAP`` (0.48 um) apart, and ``keep_outs``
+fails two macros that are closer than a channel unless they stand that gap apart, touching ones
+included. We gave it the full-3 placement with one fault each:
+
+======================  =================================================================  ====
+input                   result                                                             exit
+======================  =================================================================  ====
+tag gap                 ``FAIL keep_outs: u_tag0.u_ways_low.u_macro is not in a stack      2
+                        flush with the north edge; u_tag0.u_ways_high.u_macro and
+                        u_tag0.u_ways_low.u_macro are 2.48 um apart``
+banks touching          ``FAIL keep_outs: u_bank0.u_ways_high.u_macro and                  2
+                        u_bank1.u_ways_high.u_macro are 0.00 um apart; ...``
+full-3 as written       all nine checks pass                                               0
+======================  =================================================================  ====
+
+The tag gap moves ``u_tag0.u_ways_low`` 2 um south; banks touching moves ``u_bank1.u_ways_high``
+0.48 um south onto the macro below it. The second input first stopped the script with a Tcl error
+in ``macro_orientation``, which expected every bank row to hold pairs; that check now reports a row
+of odd size as a failure (``bank row at y 44.16 holds 1 SRAMs, not pairs``).

@@ -1,4 +1,5 @@
 run,netlist,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,utilization_pct,record
+synth-1,frozen RTL at SQ_DEPTH 18,synthesis,5.0,0.0,not run,not run,not run,27299,not run,synth-1.rst
 place-1,synthesis of 14:45,detailed placement,-268.9,-20285.7,not run,not run,not run,28935,55,place-2.rst
 place-2,synthesis of 14:45,detailed placement,-169.5,-9753.3,not run,274,not run,28762,54,place-2.rst
 place-3,synthesis of 14:57,detailed placement,-225.4,-12978.5,not run,49,not run,28854,54,place-4.rst
@@ -8,3 +9,22 @@ place-6,synthesis of 14:57,detailed placement,-174.6,-10167.4,not run,337,not ru
 place-7,synthesis of the RTL of 15:47,detailed placement,47.7,0.0,not run,227,not run,28844,54,place-5.rst
 place-8,synthesis of the RTL of 16:06,detailed placement,64.1,0.0,not run,136,not run,28855,54,place-5.rst
 place-9,synthesis of the RTL of 16:20,detailed placement,69.1,0.0,not run,373,not run,28877,55,place-5.rst
+cts-1,synthesis of the RTL of 16:20,clock tree,1.2,0.0,15.0,not run,not run,not kept,not kept,cts-1.rst
+cts-2,synthesis of the RTL of 16:38,clock tree,-31.8,-382.9,15.0,not run,not run,30078,56,cts-1.rst
+cts-3,synthesis of the RTL of 16:38,clock tree,-31.8,-382.9,15.0,not run,not run,30078,56,cts-1.rst
+cts-4,synthesis of the RTL of 16:38,clock tree,-31.8,-382.9,15.0,not run,not run,30078,56,cts-1.rst
+cts-5,synthesis of the RTL of 16:38,clock tree,2.3,0.0,15.0,not run,not run,30106,56,cts-1.rst
+grt-1,synthesis of the RTL of 16:38,global route,13.7,0.0,15.0,161,not run,30332,56,grt-1.rst
+grt-2,synthesis of the RTL of 16:38,global route,15.3,0.0,15.0,25,not run,not kept,not kept,grt-1.rst
+grt-3,synthesis of the RTL of 16:38,global route,11.3,0.0,15.0,24,not run,30392,57,grt-1.rst
+grt-4,synthesis of the RTL of 16:38,global route,10.2,0.0,15.0,4877,not run,30386,56,grt-1.rst
+grt-5,synthesis of the RTL of 16:38,global route,8.9,0.0,15.0,1,not run,30344,56,grt-1.rst
+route-1,synthesis of the RTL of 16:38,detailed route,8.9,0.0,15.0,1,21,30344,56,route-1.rst
+place-10,synthesis of the frozen RTL with the frozen outline,detailed placement,9.9,0.0,not run,94,not run,29315,54,route-1.rst
+full-1,synthesis of the frozen RTL,final,29.6,0.0,11.7,4,0,30277,56,route-1.rst
+full-2,synthesis of the frozen RTL,final,28.4,0.0,12.4,1,0,30264,56,route-1.rst
+full-3,synthesis of the frozen RTL with the frozen outline,final,28.4,0.0,12.4,1,0,30264,56,route-slack.rst
+route-slack,synthesis of the frozen RTL with the frozen outline,sign-off timing of full-3,19.2,0.0,9.6,1,0,30264,56,route-slack.rst
+full-4a,synthesis of the frozen RTL with the frozen outline,final,21.4,0.0,9.6,3,0,30315,56,grid-1.rst
+full-4b,synthesis of the frozen RTL with the frozen outline,final,12.2,0.0,12.0,6,0,30292,56,grid-1.rst
+signoff-1,synthesis of the frozen RTL with the frozen outline,full sign-off of full-3,19.2,0.0,9.6,1,36,30264,56,signoff-1.rst

@@ -18,7 +18,7 @@ while {[gets $config line] >= 0} {
   }
 }
 close $config
-foreach name {FLOORPLAN_UTILIZATION FLOORPLAN_ASPECT LOGIC_BAND_WIDTH MACRO_CHANNEL SCAN_CHAINS
+foreach name {FLOORPLAN_UTILIZATION FLOORPLAN_ASPECT LOGIC_BAND_WIDTH MACRO_CHANNEL MACRO_STACK_GAP SCAN_CHAINS
               SCAN_BALANCE_PCT MIN_ROUTING_LAYER MAX_ROUTING_LAYER IO_PLACER_H IO_PLACER_V} {
   if {![dict exists $settings $name] || [dict get $settings $name] == ""} {
     error "check_floorplan: $name is not set in $::env(CONFIG)"
@@ -108,6 +108,10 @@ foreach inst $banks {
 }
 dict for {y row} $bank_rows {
   set row [lsort -real -index 0 $row]
+  if {[llength $row] % 2 != 0} {
+    lappend bad "bank row at y $y holds [llength $row] SRAMs, not pairs"
+    continue
+  }
   foreach {west east} $row {
     if {[[lindex $west 1] getOrient] != "MY" || [[lindex $east 1] getOrient] != "R0"} {
       lappend bad "bank row at y $y: [[lindex $west 1] getOrient] then [[lindex $east 1] getOrient]"
@@ -135,13 +139,13 @@ foreach inst $macros {
 }
 foreach inst $tags {
   lassign [box_um $inst] x0 y0 x1 y1
-  if {$y1 < $core_ury - [um [[$inst getMaster] getHeight]] - 2 * $tolerance} {
+  if {$y1 < $core_ury - [um [[$inst getMaster] getHeight]] - [setting MACRO_STACK_GAP] - 2 * $tolerance} {
     lappend bad "[$inst getName] is not in a stack flush with the north edge"
   }
 }
 foreach inst $banks {
   lassign [box_um $inst] x0 y0 x1 y1
-  if {$y0 > $core_lly + 3 * [um [[$inst getMaster] getHeight]] + 2 * $tolerance} {
+  if {$y0 > $core_lly + 3 * ([um [[$inst getMaster] getHeight]] + [setting MACRO_STACK_GAP]) + 2 * $tolerance} {
     lappend bad "[$inst getName] is not in a stack flush with the south edge"
   }
 }
@@ -154,7 +158,7 @@ for {set i 0} {$i < [llength $macros]} {incr i} {
     set gap [expr {max($gap_x, $gap_y)}]
     if {$gap < -$tolerance} {
       lappend bad "[[lindex $macros $i] getName] overlaps [[lindex $macros $j] getName]"
-    } elseif {$gap > $tolerance && $gap < [setting MACRO_CHANNEL] - $tolerance} {
+    } elseif {abs($gap - [setting MACRO_STACK_GAP]) > $tolerance && $gap < [setting MACRO_CHANNEL] - $tolerance} {
       lappend bad [format "%s and %s are %.2f um apart" [[lindex $macros $i] getName] [[lindex $macros $j] getName] $gap]
     }
   }
@@ -171,7 +175,7 @@ foreach inst $cells {
 }
 if {$inside > 0} { lappend bad "$inside cells lie on macros" }
 result [expr {[llength $bad] == 0}] keep_outs \
-  [expr {[llength $bad] ? [join [lrange $bad 0 9] "; "] : "macros abut or stand [setting MACRO_CHANNEL] um apart, flush stacks, logic band clear"}]
+  [expr {[llength $bad] ? [join [lrange $bad 0 9] "; "] : "stacked macros stand [setting MACRO_STACK_GAP] um apart, stacks [setting MACRO_CHANNEL] um, flush stacks, logic band clear"}]
 
 # PINS: EDGES AND LAYERS
 set edges {

@@ -1,0 +1,117 @@
+source $::env(LAYOUT_SCRIPTS)/timing_excerpt.tcl
+set block [ord::get_db_block]
+
+# NETS ABOVE THE LEAVES OF THE REGISTER TREE
+# The tree is walked from the SRAMs' own clock net through tree buffers alone, never through a clock
+# gate, since the SRAMs are never gated. A net that drives the buffer of a leaf (a net with register
+# clock pins) stands one level above the leaves.
+proc nets_above_leaves {root} {
+  set found [dict create]
+  set frontier [list [list $root ""]]
+  while {[llength $frontier] > 0} {
+    lassign [lindex $frontier 0] net parent
+    set frontier [lrange $frontier 1 end]
+    set registers 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] != "INPUT"} continue
+      set master [[[$iterm getInst] getMaster] getName]
+      if {[regexp {^BUF} $master]} {
+        foreach output [[$iterm getInst] getITerms] {
+          if {[$output getIoType] == "OUTPUT" && [$output getNet] != "NULL"} {
+            lappend frontier [list [$output getNet] $net]
+          }
+        }
+      } elseif {[regexp {^(SDF|DFF)} $master]} {
+        incr registers
+      }
+    }
+    if {$registers > 0 && $parent != ""} { dict set found [$parent getName] $parent }
+  }
+  return [dict values $found]
+}
+
+# SRAM CLOCK BUFFERS
+# A fakeram clock pin loads 25 fF, too much for a leaf buffer of the tree. Each SRAM gets a buffer of its
+# own beside its clock pin, driven from the net above the leaves that passes nearest, so that the buffer
+# stands in for a leaf buffer and the SRAM is clocked at the registers' insertion.
+set dbu [$block getDefUnits]
+set sram_buffer $::env(SRAM_CLOCK_BUFFER)
+foreach entry $::sram_clock_pins {
+  lassign $entry inst_name net_name
+  set inst [$block findInst $inst_name]
+  set clock_pin [$inst findITerm clk]
+  set candidates [nets_above_leaves [$block findNet $net_name]]
+  if {[llength $candidates] == 0} { error "clock_tree_post: no register tree under $net_name for $inst_name" }
+  lassign [$clock_pin getAvgXY] found pin_x pin_y
+  set sram_box [$inst getBBox]
+  set buffer_x [expr {$pin_x < ([$sram_box xMin] + [$sram_box xMax]) / 2 ? $pin_x - 2 * $dbu : $pin_x + 2 * $dbu}]
+  set best ""
+  foreach net $candidates {
+    foreach iterm [$net getITerms] {
+      lassign [[$iterm getInst] getLocation] x y
+      set distance [expr {abs($x - $buffer_x) + abs($y - $pin_y)}]
+      if {$best == "" || $distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+  }
+  $clock_pin connect $best
+  set buffer_name "sram_clock_[regsub -all {\W} $inst_name _]"
+  set buffer [insert_buffer -buffer_cell $sram_buffer -load_pins [get_pins $inst_name/clk] \
+    -location [list [expr {double($buffer_x) / $dbu}] [expr {double($pin_y) / $dbu}]] \
+    -buffer_name $buffer_name -net_name ${buffer_name}_net]
+  set_dont_touch $buffer
+  puts [format "clock_tree_post: %s clk buffered from %s, %.1f um from its nearest pin" $inst_name \
+    [$best getName] [expr {double($best_distance) / $dbu}]]
+}
+
+# SCAN ENABLE TREE
+# The scan enable is held by case analysis in both modes, so repair leaves its tree alone, while
+# sign-off still holds every scan enable pin to the slew limit. Its tree is repaired here with the
+# case analysis lifted, and with a margin, since sign-off's extraction reads slower edges.
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+repair_design -slew_margin $::env(SCAN_ENABLE_SLEW_MARGIN)
+
+# CONSTRAINTS AFTER THE TREE
+# Port budgets count from the mean arrival at the registers, so the constraints are read again now
+# that the tree exists.
+set ::clock_tree_built 1
+source $::env(FLOW_CONSTRAINTS)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# REPAIR AT BOTH CORNERS
+repair_timing_helper
+detailed_placement
+estimate_parasitics -placement
+
+# LATE CLOCK GATE ENABLES
+# A clock gate over a deep subtree is clocked well ahead of its registers, so an enable that comes
+# from a port gets less than the port's budget. Each gate whose enable still misses the setup margin
+# takes a buffer in front of its clock pin, which moves the gate and its registers later together,
+# and timing is repaired again.
+set late_gates {}
+foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+    -slack_max $::env(SETUP_SLACK_MARGIN)] {
+  set pin [get_property $path endpoint]
+  if {[get_property $pin lib_pin_name] == "ENA"} { lappend late_gates [get_full_name [get_cells -of_objects $pin]] }
+}
+set index 0
+foreach gate $late_gates {
+  set buffer [insert_buffer -buffer_cell $::env(GATE_DELAY_BUFFER) -load_pins [get_pins $gate/CLK] \
+    -buffer_name gate_delay_$index -net_name gate_delay_net_$index]
+  set_dont_touch $buffer
+  incr index
+}
+puts "clock_tree_post: [llength $late_gates] clock gates delayed"
+if {[llength $late_gates] > 0} {
+  detailed_placement
+  estimate_parasitics -placement
+  repair_timing_helper
+  detailed_placement
+}
+check_placement -verbose
+estimate_parasitics -placement
+write_timing_excerpt 4_cts "estimated from placement, clock wires on $::env(MIN_CLK_ROUTING_LAYER)"

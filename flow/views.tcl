@@ -1,0 +1,26 @@
+# ONE CORNER
+# Each corner's view is written in a session of its own, since with several corners loaded a view
+# takes the slow corner's clock-to-output.
+set corner $::env(VIEW_CORNER)
+foreach lef $::env(VIEW_LEFS) { read_lef $lef }
+foreach lib $::env(VIEW_LIBS) { read_liberty $lib }
+read_db $::env(VIEW_ODB)
+
+# CONSTRAINTS
+# The copy has no set_driving_cell lines, since the model would count the driver into every arc.
+set ::clock_tree_built 1
+read_sdc $::env(VIEW_SDC)
+set_propagated_clock [all_clocks]
+read_spef $::env(VIEW_SPEF)
+
+# TIMING VIEW
+# The clock's source latency is outside the block, so the model carries the tree's own only.
+set_clock_latency -source 0 [all_clocks]
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+write_timing_model -library_name lsu_$corner -cell_name lsu $::env(VIEW_LIB)
+
+# ABSTRACT
+if {[info exists ::env(VIEW_LEF)] && $::env(VIEW_LEF) != ""} {
+  write_abstract_lef -bloat_occupied_layers $::env(VIEW_LEF)
+}
