@@ -28,3 +28,4 @@ route-slack,synthesis of the frozen RTL with the frozen outline,sign-off timing 
 full-4a,synthesis of the frozen RTL with the frozen outline,final,21.4,0.0,9.6,3,0,30315,56,grid-1.rst
 full-4b,synthesis of the frozen RTL with the frozen outline,final,12.2,0.0,12.0,6,0,30292,56,grid-1.rst
 signoff-1,synthesis of the frozen RTL with the frozen outline,full sign-off of full-3,19.2,0.0,9.6,1,36,30264,56,signoff-1.rst
+signoff-2,synthesis of the frozen RTL with the frozen outline,sign-off of full-4 in parts,13.8,0.0,11.3,6,0,30292,56,signoff-2.rst

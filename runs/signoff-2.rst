@@ -58,4 +58,11 @@ failed, the via definitions of the final DEF were searched for any M7 shape over
 wide: full-3 had 975 placements of a 1.514 um pad and full-4 has none.
 
 The scan shift through all eight chains of the routed netlist and the floorplan check pass
-on full-4 as well. What the second and third parts gave is written below once they ended.
+on full-4 as well.
+
+The second part passed every check that had ended when this record was written: lock,
+size, structure, design, crossings, equiv, lvs, rtl, bench, macros, coverage, gatesim,
+parasitics, corners, power and mutants. Its sdc, constrained, exceptions and goals checks
+wait on the same timing audit as the clock check and had not ended, nor had the third
+part, the clock audit. Their outcome on full-4 is therefore open here. On full-3, with the
+same netlist, constraints and tree scripts, all four and clocks passed (signoff-1).
