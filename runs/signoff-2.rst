@@ -63,6 +63,13 @@ on full-4 as well.
 The second part passed every check that had ended when this record was written: lock,
 size, structure, design, crossings, equiv, lvs, rtl, bench, macros, coverage, gatesim,
 parasitics, corners, power and mutants. Its sdc, constrained, exceptions and goals checks
-wait on the same timing audit as the clock check and had not ended, nor had the third
-part, the clock audit. Their outcome on full-4 is therefore open here. On full-3, with the
-same netlist, constraints and tree scripts, all four and clocks passed (signoff-1).
+wait on a timing audit as long as the clock check's and had not ended when this record was
+written, so their outcome on full-4 is open here. On full-3, with the same netlist and
+constraints, all four passed (signoff-1).
+
+The third part passed::
+
+  PASS  clocks       13 of 13 items passed, 2698 s
+
+with a clock latency of 270.7 ps, clock skew 61.7 ps, port skew 25.8 ps and clock slew
+47.1 ps (limit 60).
