@@ -103,3 +103,11 @@ min = 1.8
 [[goal]]
 figure = "bench_max_load_to_use_cycles"
 max = 8
+
+# OUTLINE, FIXED AT RTL FREEZE
+# 53% of the frozen netlist (cells after scan and macros) gives a core of 189.432 x 284.31 um;
+# with the 2.16 um margin the die is 193.752 x 288.63 um.
+[[goal]]
+figure = "die_area_um2"
+min = 55900
+max = 55923
