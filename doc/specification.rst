@@ -598,6 +598,17 @@ block M1 to M4 only, so the north pins above them stay reachable on M5. The stor
 tag stack is flush with the east edge, though, and blocks M4 along its top 94 um. The L2
 pins therefore keep below y = 183 um, at 0.36 um per pin.
 
+The order along each edge is ours and is fixed, because the issue queue, the register file
+and the L2 slice are built to it. It follows the data flow. On the west edge the results
+leave at the south, beside the funnels next to the bank stacks, the store data enter
+above them beside the store queue, and the three issue groups enter north of the clock,
+beside the address generators and the first tag column. Translation enters in front of
+each pipe's tag column, completion at the north-west corner nearest the store queue, and
+the L2 groups face the bank stacks and the miss logic on the east. Each bus is placed in
+bit order. The table in the flow's settings (``flow/pin_order.txt``) gives each group's
+first position, pitch and layer, the flow places every pin from it, the floorplan check
+fails on a pin off its place, and the integration notes list it by edge.
+
 Clock entry
 -----------
 

@@ -177,7 +177,33 @@ if {$inside > 0} { lappend bad "$inside cells lie on macros" }
 result [expr {[llength $bad] == 0}] keep_outs \
   [expr {[llength $bad] ? [join [lrange $bad 0 9] "; "] : "stacked macros stand [setting MACRO_STACK_GAP] um apart, stacks [setting MACRO_CHANNEL] um, flush stacks, logic band clear"}]
 
-# PINS: EDGES AND LAYERS
+# PINS: EDGES, LAYERS AND ORDER
+set places [dict create]
+set order_file [file normalize [file join [file dirname [info script]] .. flow pin_order.txt]]
+set table [open $order_file]
+while {[gets $table line] >= 0} {
+  if {[regexp {^\s*(#|$)} $line]} continue
+  set ports [lassign $line edge group first pitch layer]
+  if {[llength $ports] == 0 || ![string is double -strict $first] || ![string is double -strict $pitch]} {
+    error "check_floorplan: cannot read the pin order row '$line'"
+  }
+  set index 0
+  foreach port $ports {
+    set names [list $port]
+    if {[regexp {^(\w+)\[(\d+):(\d+)\]$} $port -> bus from to]} {
+      set names {}
+      set step [expr {$to >= $from ? 1 : -1}]
+      for {set bit $from} {$bit != $to + $step} {incr bit $step} { lappend names "$bus\[$bit\]" }
+    }
+    foreach name $names {
+      if {[dict exists $places $name]} { error "check_floorplan: $name is listed twice in the pin order" }
+      dict set places $name [list $edge $layer [expr {$first + $index * $pitch}]]
+      incr index
+    }
+  }
+}
+close $table
+
 set edges {
   west  {iss_ld0_* iss_ld1_* iss_st_* iss_sq_free std_* res0_* res1_* clk rst_n}
   north {xlt_* cmp_*}
@@ -190,10 +216,19 @@ set die_urx [um [$die xMax]]
 set die_ury [um [$die yMax]]
 set max_layer [[$tech findLayer [setting MAX_ROUTING_LAYER]] getRoutingLevel]
 set bad {}
+set misplaced {}
 set counted 0
+set unplaced $places
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   if {[$bterm getSigType] == "POWER" || [$bterm getSigType] == "GROUND"} continue
+  if {[dict exists $places $name]} {
+    lassign [dict get $places $name] order_edge order_layer order_position
+    dict unset unplaced $name
+  } else {
+    set order_edge ""
+    lappend misplaced "$name is not in the pin order"
+  }
   set expected ""
   foreach {edge patterns} $edges {
     foreach pattern $patterns {
@@ -201,9 +236,9 @@ foreach bterm [$block getBTerms] {
     }
     if {$expected != ""} break
   }
-  if {$expected == ""} { lappend bad "$name belongs to no edge"; continue }
+  if {$expected == ""} { lappend bad "$name belongs to no edge" }
   set pins [$bterm getBPins]
-  if {[llength $pins] == 0} { lappend bad "$name has no pin"; continue }
+  if {[llength $pins] == 0} { lappend bad "$name has no pin"; lappend misplaced "$name has no pin"; continue }
   foreach pin $pins {
     foreach box [$pin getBoxes] {
       set x0 [um [$box xMin]]; set y0 [um [$box yMin]]; set x1 [um [$box xMax]]; set y1 [um [$box yMax]]
@@ -212,7 +247,18 @@ foreach bterm [$block getBTerms] {
       if {abs($x1 - $die_urx) < $tolerance} { set actual east }
       if {abs($y0 - $die_lly) < $tolerance} { set actual south }
       if {abs($y1 - $die_ury) < $tolerance} { set actual north }
-      if {$actual != $expected} { lappend bad "$name on the [expr {$actual == "" ? "inside" : $actual}] edge, expected $expected" }
+      if {$expected != "" && $actual != $expected} { lappend bad "$name on the [expr {$actual == "" ? "inside" : $actual}] edge, expected $expected" }
+      set layer [$box getTechLayer]
+      set along [expr {$actual == "west" || $actual == "east" ? ($y0 + $y1) / 2.0 - $die_lly : ($x0 + $x1) / 2.0 - $die_llx}]
+      if {$order_edge != ""} {
+        if {$actual != $order_edge} {
+          lappend misplaced "$name on the [expr {$actual == "" ? "inside" : $actual}] edge, the order has $order_edge"
+        } elseif {[$layer getName] != $order_layer} {
+          lappend misplaced "$name on [$layer getName], the order has $order_layer"
+        } elseif {abs($along - $order_position) > [um [$layer getPitch]] / 2.0 + 0.0005} {
+          lappend misplaced [format "%s at %.3f um, the order has %.3f um" $name $along $order_position]
+        }
+      }
       if {[[$box getTechLayer] getRoutingLevel] > $max_layer} { lappend bad "$name on [[$box getTechLayer] getName]" }
       foreach macro $macros {
         lassign [box_um $macro] mx0 my0 mx1 my1
@@ -242,6 +288,10 @@ foreach bterm [$block getBTerms] {
 }
 result [expr {[llength $bad] == 0}] pin_edges \
   [expr {[llength $bad] ? "[llength $bad] faults: [join [lrange $bad 0 9] "; "]" : "$counted ports on their edges, clk and rst_n at the middle of the west edge"}]
+
+foreach name [dict keys $unplaced] { lappend misplaced "$name of the pin order is not a port" }
+result [expr {[llength $misplaced] == 0}] pin_order \
+  [expr {[llength $misplaced] ? "[llength $misplaced] faults: [join [lrange $misplaced 0 9] "; "]" : "$counted ports at their places in the pin order, within half a track"}]
 
 # ROUTING LAYERS
 set bad {}
