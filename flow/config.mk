@@ -18,6 +18,13 @@ export ASAP7_USE_VT ?= LVT RVT SLVT
 export CORNER        = WC
 export CORNERS       = slow fast
 
+# CELLS BARRED FROM THE LAYOUT
+# The platform bars every xp cell, the HB delay cells among them, so hold repair strings two to four
+# BUFx2 where one delay cell does. This list bars the same cells less the HB family. The platform
+# sets its own list unconditionally, so the flow is given this one on the command line.
+export LAYOUT_DONT_USE_CELLS = *x1p*_ASAP7* A*xp*_ASAP7* O*xp*_ASAP7* I*xp*_ASAP7* N*xp*_ASAP7* \
+                               X*xp*_ASAP7* M*xp*_ASAP7* HA*xp*_ASAP7* SDF* ICG*
+
 MACRO_NAMES            = fakeram_256x64 fakeram7_64x256
 export ADDITIONAL_LEFS = $(foreach macro,$(MACRO_NAMES),$(ASAP7_DIR)/lef/$(macro).lef)
 export ADDITIONAL_LIBS = $(foreach macro,$(MACRO_NAMES),$(ASAP7_DIR)/lib/NLDM/$(macro).lib)
@@ -83,8 +90,10 @@ export SCAN_ENABLE_SLEW_MARGIN = 20
 
 # TIMING REPAIR
 # Sign-off's extraction differs from the flow's, so setup and hold keep a margin at both corners.
+# On full-4 sign-off's worst hold was 3.7 ps under the flow's, and most scan hops met hold by 5 to
+# 15 ps before repair, so 8 ps keeps hold positive at sign-off without buffering those hops.
 export SETUP_SLACK_MARGIN = 10
-export HOLD_SLACK_MARGIN  = 15
+export HOLD_SLACK_MARGIN  = 8
 
 # GLOBAL ROUTE
 export PRE_GLOBAL_ROUTE_TCL    = $(abspath $(FLOW_DIR)/global_route_pre.tcl)

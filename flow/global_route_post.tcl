@@ -2,7 +2,7 @@ source $::env(LAYOUT_SCRIPTS)/timing_excerpt.tcl
 
 # PORT BUFFERS
 # Repair takes out an input buffer that does not pay for itself, but every port that switches needs
-# one. An input whose net reaches anything but buffers and inverters gets a buffer back.
+# one. An input whose net reaches anything but buffers, delay cells and inverters gets a buffer back.
 set block [ord::get_db_block]
 set clock_sources {}
 foreach clock [all_clocks] {
@@ -16,7 +16,7 @@ foreach port [get_ports -filter "direction == input"] {
   set net [$block findNet [[[$block findBTerm $name] getNet] getName]]
   set bare 0
   foreach iterm [$net getITerms] {
-    if {![regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} { set bare 1 }
+    if {![regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]} { set bare 1 }
   }
   if {!$bare} continue
   set index [llength $buffered]

@@ -79,6 +79,30 @@ foreach domain [lrange $domains 1 end] {
   dict set heads $chain [lsort -command by_x $flops]
 }
 
+# CLOCK GATE GROUPS
+# The flops under one clock gate follow each other, at the place of the group's middle flop in the
+# chain. A hop from one gated subtree to another meets up to 30 ps of skew between them at the fast
+# corner, which hold repair made up with delay cells. Flops on the ungated clock keep their places.
+proc gate_groups {order} {
+  set units [dict create]
+  set index 0
+  foreach inst $order {
+    set net [[$inst findITerm CLK] getNet]
+    set key [expr {[llength [$net getBTerms]] > 0 ? "flop $index" : "gate [$net getName]"}]
+    dict lappend units $key [list $index $inst]
+    incr index
+  }
+  set keyed {}
+  dict for {key members} $units {
+    lappend keyed [list [lindex $members [expr {[llength $members] / 2}] 0] $members]
+  }
+  set grouped {}
+  foreach unit [lsort -integer -index 0 $keyed] {
+    foreach member [lindex $unit 1] { lappend grouped [lindex $member 1] }
+  }
+  return $grouped
+}
+
 # STITCH
 # Each chain runs north through the west half of its stripe and back south through the east half,
 # so it starts and ends near the scan ports on the south edge.
@@ -115,7 +139,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     $lockup setPlacementStatus PLACED
     set previous [output_net $lockup Q]
   }
-  foreach inst [concat $north $south] {
+  foreach inst [gate_groups [concat $north $south]] {
     [$inst findITerm SI] connect $previous
     set previous [output_net $inst QN]
   }

@@ -29,3 +29,7 @@ full-4a,synthesis of the frozen RTL with the frozen outline,final,21.4,0.0,9.6,3
 full-4b,synthesis of the frozen RTL with the frozen outline,final,12.2,0.0,12.0,6,0,30292,56,grid-1.rst
 signoff-1,synthesis of the frozen RTL with the frozen outline,full sign-off of full-3,19.2,0.0,9.6,1,36,30264,56,signoff-1.rst
 signoff-2,synthesis of the frozen RTL with the frozen outline,sign-off of full-4 in parts,13.8,0.0,11.3,6,0,30292,56,signoff-2.rst
+full-5,synthesis of the frozen RTL with the frozen outline,final,22.7,0.0,8.4,2,0,29991,56,hold-1.rst
+full-6,synthesis of the frozen RTL with the frozen outline,final,23.1,0.0,8.1,7,0,29682,55,hold-1.rst
+signoff-3,synthesis of the frozen RTL with the frozen outline,sign-off slack of full-6,23.0,0.0,8.0,7,0,29682,55,hold-1.rst
+full-7,synthesis of the frozen RTL with the frozen outline,final,22.8,0.0,8.1,7,0,29683,55,hold-1.rst
