@@ -18,7 +18,7 @@ for the whole cycle. The one exception is that the AXI4-Lite ready and valid out
 also gated low by ``cfg_rst_n``.
 
 The budget of a port is the external share of its cycle, counted from the mean clock
-arrival at the port registers, with a minimum delay of zero. Every input is driven by
+arrival over the registers of its clock, with a minimum delay of zero. Every input is driven by
 ``BUFx4_ASAP7_75t_L`` and every output sees 5 fF.
 
 Data are big-endian. A value of ``s+1`` bytes is right-justified in its field, with the

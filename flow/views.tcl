@@ -7,15 +7,15 @@ foreach lib $::env(VIEW_LIBS) { read_liberty $lib }
 read_db $::env(VIEW_ODB)
 
 # CONSTRAINTS
-# The copy has no set_driving_cell lines, since the model would count the driver into every arc.
-set ::clock_tree_built 1
+# The corner's hand-off constraints without set_driving_cell, since the model would count the driver
+# into every arc.
 read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
 read_spef $::env(VIEW_SPEF)
 
 # TIMING VIEW
-# The clock's source latency is outside the block, so the model carries the tree's own only.
-set_clock_latency -source 0 [all_clocks]
+# No source latency is set. On cfg_clk it would replace the tree's own arrival at the divider's gate,
+# and the session would then report hold misses that the layout does not have.
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 write_timing_model -library_name lsu_$corner -cell_name lsu $::env(VIEW_LIB)

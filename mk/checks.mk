@@ -40,24 +40,45 @@ xprop-netlist: $(CELL_MODELS) $(XPROP_NETLIST)
 
 # INSERTION DELAY AT THE PORT REGISTERS
 # The database after the clock tree, as DEF: make insertion-delay CLOCK_TREE_DEF=path.def
+# A routed database comes with a SPEF for each corner. CLOCK_TREE_SPEF names the slow corner's, whose
+# name ends in _slow.spef, and the fast corner's has _fast in its place. Each corner runs in a session
+# of its own and writes insertion_delay_CORNER.rpt.
 CLOCK_TREE_DEF ?= build/flow/results/asap7/$(TOP)/base/4_cts.def
 CLOCK_TREE_SPEF ?=
-INSERTION_DIR = $(CHECKS_DIR)/insertion_delay
+INSERTION_CORNERS ?= slow fast
+INSERTION_DIR ?= $(CHECKS_DIR)/insertion_delay
+
+corner_spef = $(if $(CLOCK_TREE_SPEF),$(abspath $(subst _slow.spef,_$(1).spef,$(CLOCK_TREE_SPEF))))
+corner_libs = $(call flow_variable,$(if $(filter fast,$(1)),FAST,SLOW)_LIB_FILES)
+
+define insertion_corner
+echo "insertion delay of $(CLOCK_TREE_DEF) at the $(1) corner in $(INSERTION_DIR)"; \
+libs="$(call corner_libs,$(1))"; \
+if test -z "$$libs"; then echo "insertion-delay: no Liberty files for the $(1) corner"; status=1; \
+elif test -n "$(CLOCK_TREE_SPEF)" && test ! -f "$(call corner_spef,$(1))"; then \
+  echo "insertion-delay: no SPEF $(call corner_spef,$(1))"; status=1; \
+else \
+  CORNER=$(1) DEF_FILE=$(abspath $(CLOCK_TREE_DEF)) SPEF_FILE=$(call corner_spef,$(1)) \
+  SDC_FILE=$(abspath $(FUNC_SDC)) WIRE_RC=$(FLOW_HOME)/platforms/asap7/setRC.tcl \
+  CLOCK_WIRE_LAYER=$(call flow_variable,MIN_CLK_ROUTING_LAYER) \
+  TECH_LEF="$(call flow_variable,TECH_LEF)" CELL_LEFS="$(call flow_variable,SC_LEF) $(call flow_variable,ADDITIONAL_LEFS)" \
+  LIB_FILES="$$libs" \
+    $(ROUTER) -exit -no_splash -threads 2 $(abspath scripts/insertion_delay.tcl) \
+    > $(INSERTION_DIR)/insertion_delay_$(1).log 2>&1; run=$$?; \
+  sed -n '/^INSERTION/,$$p' $(INSERTION_DIR)/insertion_delay_$(1).log > $(INSERTION_DIR)/insertion_delay_$(1).rpt; \
+  cat $(INSERTION_DIR)/insertion_delay_$(1).rpt; \
+  if test $$run -ne 0 || ! grep -q '^insertion_delay: all limits met' $(INSERTION_DIR)/insertion_delay_$(1).log; then \
+    test -s $(INSERTION_DIR)/insertion_delay_$(1).rpt || tail -3 $(INSERTION_DIR)/insertion_delay_$(1).log; status=1; \
+  fi; \
+fi;
+endef
 
 insertion-delay:
 	@mkdir -p $(INSERTION_DIR)
 	@test -f $(CLOCK_TREE_DEF) || { echo "insertion-delay: no clock tree database $(CLOCK_TREE_DEF)"; exit 1; }
-	@echo "insertion delay of $(CLOCK_TREE_DEF) in $(INSERTION_DIR)"
-	@DEF_FILE=$(abspath $(CLOCK_TREE_DEF)) SPEF_FILE=$(if $(CLOCK_TREE_SPEF),$(abspath $(CLOCK_TREE_SPEF))) \
-	SDC_FILE=$(abspath $(FUNC_SDC)) WIRE_RC=$(FLOW_HOME)/platforms/asap7/setRC.tcl \
-	CLOCK_WIRE_LAYER=$(call flow_variable,MIN_CLK_ROUTING_LAYER) \
-	TECH_LEF="$(call flow_variable,TECH_LEF)" CELL_LEFS="$(call flow_variable,SC_LEF) $(call flow_variable,ADDITIONAL_LEFS)" \
-	LIB_FILES="$(call flow_variable,SLOW_LIB_FILES)" \
-	  $(OPENROAD) -exit -no_splash -threads 2 $(abspath scripts/insertion_delay.tcl) \
-	  > $(INSERTION_DIR)/insertion_delay.log 2>&1; status=$$?; \
-	  sed -n '/^INSERTION/,$$p' $(INSERTION_DIR)/insertion_delay.log; \
-	  test $$status -eq 0 && grep -q '^insertion_delay: all limits met' $(INSERTION_DIR)/insertion_delay.log \
-	  || { grep -q '^INSERTION' $(INSERTION_DIR)/insertion_delay.log || tail -3 $(INSERTION_DIR)/insertion_delay.log; exit 1; }
+	@test -z "$(CLOCK_TREE_SPEF)" || test "$(CLOCK_TREE_SPEF)" != "$(subst _slow.spef,,$(CLOCK_TREE_SPEF))" \
+	  || { echo "insertion-delay: CLOCK_TREE_SPEF must name the slow corner's SPEF (..._slow.spef)"; exit 1; }
+	@status=0; $(foreach corner,$(INSERTION_CORNERS),$(call insertion_corner,$(corner))) exit $$status
 
 # VT MIX
 VT_MIX_INPUT ?= $(PLACED_DEF)
