@@ -3,6 +3,7 @@
 
 LAYPNR        ?= /usr/local/bin/laypnr
 OPENROAD      ?= openroad
+ROUTER        ?= $(LAYPNR)
 FLOW_THREADS  ?= 8
 SYNTH_NETLIST ?= build/synth/lsu.v
 FLOW_SDC      ?= constraints/lsu_func.sdc
@@ -10,6 +11,8 @@ FLOW_BUILD    ?= $(abspath build/flow)
 FLOW_RESULTS   = $(FLOW_BUILD)/results/asap7/lsu/base
 FLOW_REPORTS   = $(FLOW_BUILD)/reports/asap7/lsu/base
 FLOW_CONFIG   ?= $(abspath flow/config.mk)
+LAYOUT_DONT_USE_CELLS := $(shell sed -n '/^export LAYOUT_DONT_USE_CELLS/,/[^\\]$$/p' $(FLOW_CONFIG) | \
+	sed 's/^export LAYOUT_DONT_USE_CELLS *= *//; s/\\$$//' | tr -s ' \n' ' ')
 
 # Hand-over of the placed design: scan swapped and stitched, for sign-off and equivalence.
 PLACED_DEF     = $(FLOW_RESULTS)/3_place.def
@@ -19,13 +22,14 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_BUILD) FLOW_VARIANT=base \
 	OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(FLOW_THREADS) \
 	SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST)) SDC_FILE=$(abspath $(FLOW_SDC)) \
+	DONT_USE_CELLS='$(LAYOUT_DONT_USE_CELLS)' \
 	-o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
 FLOW_STAGES = 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn \
 	3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 3_4_place_resized 3_5_place_dp
 
 .PHONY: flow-netlist floorplan place place-defs place-report place-congestion place-picture check-floorplan flow-clean
-.PHONY: cts grt route final flow-settings views route-picture
+.PHONY: cts grt route final flow-settings route-picture
 
 # STAGE SETTINGS
 # flow/config.mk is ordered by stage. Each stage restarts when its own part of it, or one of its own
@@ -103,35 +107,6 @@ $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb $(FLOW_SETTINGS)/final.
 	$(ORFS) do-finish
 	$(ORFS) do-gds
 
-# HAND-OFF VIEWS
-# Each corner's timing view is written in a session of its own, from constraints without the input
-# drivers, since the model would count a driver into every arc.
-VIEWS_DIR = $(FLOW_BUILD)/views
-VIEW_LEFS = $(call flow_variable,TECH_LEF) $(call flow_variable,SC_LEF) $(call flow_variable,ADDITIONAL_LEFS)
-
-views: $(FLOW_RESULTS)/6_final.gds
-	rm -rf $(VIEWS_DIR)
-	mkdir -p $(VIEWS_DIR)
-	grep -v '^set_driving_cell' $(FLOW_SDC) > $(VIEWS_DIR)/lsu_views.sdc
-	! grep -q 'set_driving_cell' $(VIEWS_DIR)/lsu_views.sdc
-	lefs="$(VIEW_LEFS)"; \
-	for corner in slow fast; do \
-	  libs="$$($(ORFS) print-$$(echo $$corner | tr a-z A-Z)_LIB_FILES 2>/dev/null | sed -n 's/^[A-Z_]*: //p')"; \
-	  test -n "$$libs" || { echo "views: no Liberty files for $$corner"; exit 1; }; \
-	  VIEW_CORNER=$$corner VIEW_LEFS="$$lefs" VIEW_LIBS="$$libs" VIEW_ODB=$(FLOW_RESULTS)/6_final.odb \
-	  VIEW_SDC=$(VIEWS_DIR)/lsu_views.sdc VIEW_SPEF=$(FLOW_RESULTS)/6_final_$$corner.spef \
-	  VIEW_LIB=$(VIEWS_DIR)/lsu_$$corner.lib VIEW_LEF=$$(test $$corner = slow && echo $(VIEWS_DIR)/lsu.lef) \
-	    $(LAYPNR) -exit -no_splash -threads $(FLOW_THREADS) $(abspath flow/views.tcl) \
-	    > $(VIEWS_DIR)/views_$$corner.log 2>&1 || { tail -5 $(VIEWS_DIR)/views_$$corner.log; exit 1; }; \
-	  test -s $(VIEWS_DIR)/lsu_$$corner.lib || { echo "views: no timing view for $$corner"; exit 1; }; \
-	  cp $(FLOW_RESULTS)/6_final_$$corner.spef $(VIEWS_DIR)/lsu_$$corner.spef; \
-	done
-	test -s $(VIEWS_DIR)/lsu.lef
-	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS_DIR)/lsu.gds
-	cp $(FLOW_RESULTS)/6_final.v $(VIEWS_DIR)/lsu.v
-	cp $(FLOW_SDC) $(VIEWS_DIR)/lsu.sdc
-	ls -l $(VIEWS_DIR)
-
 route-picture: $(FLOW_RESULTS)/6_final.gds
 	DEF_FILE=$(FLOW_RESULTS)/6_final.def PICTURE_FILE=$(FLOW_BUILD)/lsu_route.png HIDDEN_LAYERS="M1 V1 M8 V8" \
 	CELL_LEFS="$(call flow_variable,SC_LEF) $(call flow_variable,ADDITIONAL_LEFS)" \
@@ -172,7 +147,7 @@ check-floorplan:
 	CONFIG=$(FLOW_CONFIG) DEF_FILE=$(or $(CHECK_DEF),$(PLACED_DEF)) SDC_FILE=$(abspath $(FLOW_SDC)) \
 	TECH_LEF="$(call flow_variable,TECH_LEF)" CELL_LEFS="$(call flow_variable,SC_LEF) $(call flow_variable,ADDITIONAL_LEFS)" \
 	LIB_FILES="$(call flow_variable,SLOW_LIB_FILES)" \
-	  $(OPENROAD) -exit -no_splash -threads $(FLOW_THREADS) $(abspath scripts/check_floorplan.tcl) \
+	  $(ROUTER) -exit -no_splash -threads $(FLOW_THREADS) $(abspath scripts/check_floorplan.tcl) \
 	  > $(FLOW_BUILD)/check_floorplan.log 2>&1; status=$$?; \
 	  grep -E '^(PASS|FAIL|check_floorplan|Error)' $(FLOW_BUILD)/check_floorplan.log; exit $$status
 
