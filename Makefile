@@ -44,10 +44,14 @@ FINAL_DEF = $(FINAL_DIR)/6_final.def
 FINAL_NETLIST = $(FINAL_DIR)/6_final.v
 FINAL_SPEF = $(FINAL_DIR)/6_final_slow.spef
 
+# SIGNOFF_FLAGS passes --record or --release to the sign-off run.
+SIGNOFF_FLAGS ?=
+
 signoff: final views
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/full || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(THREADS) --out build/signoff/full || status=1; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
+	$(MAKE) --no-print-directory check-floorplan CHECK_DEF=$(FINAL_DEF) || status=1; \
 	$(MAKE) --no-print-directory scan-shift PLACED_NETLIST=$(FINAL_NETLIST) || status=1; \
 	$(MAKE) --no-print-directory xprop xprop-netlist || status=1; \
 	$(MAKE) --no-print-directory insertion-delay CLOCK_TREE_DEF=$(FINAL_DEF) CLOCK_TREE_SPEF=$(FINAL_SPEF) || status=1; \
