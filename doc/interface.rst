@@ -1013,7 +1013,8 @@ A core reset with a miss request pending
    its payload across the reset until the L2 takes it. Its id is then draining.
 
 A core reset with a refill in flight
-   Every id outstanding at the reset is draining. ``l2_rfl_ready`` is low while ``rst_n``
+   Every id outstanding at the reset is draining, and an id that is free at the reset stays
+   free, so misses after the reset can use it at once. ``l2_rfl_ready`` is low while ``rst_n``
    is low, because no port takes a transfer while the logic behind it is in reset. From
    the first cycle after ``rst_n`` rises the beats of a draining id are accepted and
    dropped without any write. A draining id becomes free once its

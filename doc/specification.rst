@@ -139,6 +139,28 @@ a read of the same row, and the three copies are always written together with th
 row. A store that covers a whole doubleword writes its bank directly, and one that covers
 part of it reads, merges and writes the bank row.
 
+A bank macro is enabled only at an edge where one of the following uses its bank, and then
+only the macro that holds the way:
+
+* a load pass reads its row at edge 3 (the edge that ends cycle ``n+3`` for a load
+  presented in cycle ``n``, and ``n+4`` for the second pass of a line-crossing load),
+* a read-merge-write reads the row at one edge and writes the merged row to the same
+  macro and row at the next edge,
+* a store that covers a whole doubleword writes it, or
+* a refill beat writes its four banks.
+
+The output register of a bank loads at the edge after every load read of that bank and at
+no other edge, because its clock gate is enabled by the load read alone. It holds the last
+doubleword read in between.
+
+None of this is seen at a port, so the testbench checks it at the macro and clock gate
+models, which report every edge to it. Every read must be the read of a load pass taken on
+either pipe, or be followed by the write of a read-merge-write, and the output register
+must load at exactly the edges that follow load reads. Writes are not matched to their
+stores and refills there, and their data is checked only through later loads. In a netlist
+simulation the clock gates are library cells, so the output register part is not checked
+there.
+
 The macros have typical-only Liberty views. Sign-off applies its 10% derate to them, and
 every timing figure in this document that rests on them is marked as an estimate. From
 those views the read access is 218 ps and the address setup 50 ps, so with the derate we

@@ -351,6 +351,7 @@ module lsu_tb;
       lsu_report::cycle = cycle;
       #100ps;
       if (model != null) begin
+        check_banks(cycle - 1);
         drive_in.div_phase = cycle[0];
         core.drive(cycle, drive_in);
         l2.drive(cycle, drive_in);
@@ -377,6 +378,69 @@ module lsu_tb;
       #(high_ps * 1ps) clk = 1'b0;
     end
   end
+
+  // BANK MACROS AND OUTPUT REGISTERS
+  // The macro and clock gate models report each edge. A read is either a load pass that was taken
+  // three cycles before (four for a second pass) or the read of a read-merge-write, whose write
+  // follows at the next edge. The output register loads at the edge after a load read, and only then.
+  bit bank_load_read [8];
+  bit bank_merge_due [8];
+  bit bank_merge_high [8];
+  bit [7:0] bank_merge_row [8];
+  int bank_reads = 0;
+  int bank_merges = 0;
+  int bank_output_loads = 0;
+
+  function automatic bit load_pass_reads(int bank, int edge_cycle);
+    lsu_slot entry;
+    for (int pipe = 0; pipe < 2; pipe++) begin
+      entry = core.slot(pipe, edge_cycle - 3);
+      if (entry != null && entry.accepted && entry.banks_first[bank])
+        return 1;
+      entry = core.slot(pipe, edge_cycle - 4);
+      if (entry != null && entry.accepted && (entry.line_cross || entry.page_cross) && entry.banks_second[bank])
+        return 1;
+    end
+    return 0;
+  endfunction
+
+  task automatic check_banks(int edge_cycle);
+    bit judge;
+    bit gates;
+    bit load_read;
+    judge = core.judge_from != NEVER && edge_cycle > core.judge_from + 2;
+    gates = lsu_macro_log::gate_models > 0;
+    for (int bank = 0; bank < 8; bank++) begin
+      load_read = 0;
+      if (judge) begin
+        if (lsu_macro_log::unknown[bank] || lsu_macro_log::enables[bank] > 1)
+          lsu_report::fail($sformatf("bank %0d: %0d macros enabled%0s", bank, lsu_macro_log::enables[bank],
+                                     lsu_macro_log::unknown[bank] ? " with an unknown enable, write or row" : ""));
+        if (bank_merge_due[bank] && rst_n === 1'b1) begin
+          if (!(lsu_macro_log::write[bank] && lsu_macro_log::high[bank] == bank_merge_high[bank]
+                && lsu_macro_log::row[bank] == bank_merge_row[bank]))
+            lsu_report::fail($sformatf("bank %0d read row %h of its %0s macro for no load, and no merge write followed",
+                                       bank, bank_merge_row[bank], bank_merge_high[bank] ? "high" : "low"));
+          bank_merges++;
+        end
+        if (lsu_macro_log::read[bank]) begin
+          bank_reads++;
+          load_read = load_pass_reads(bank, edge_cycle);
+        end
+        if (gates && lsu_macro_log::output_load[bank] && !bank_load_read[bank])
+          lsu_report::fail($sformatf("bank %0d output register loaded without a load read at the edge before", bank));
+        if (gates && !lsu_macro_log::output_load[bank] && bank_load_read[bank])
+          lsu_report::fail($sformatf("bank %0d output register did not load after a load read", bank));
+        if (lsu_macro_log::output_load[bank])
+          bank_output_loads++;
+      end
+      bank_merge_due[bank] = judge && lsu_macro_log::read[bank] && !load_read;
+      bank_merge_high[bank] = lsu_macro_log::high[bank];
+      bank_merge_row[bank] = lsu_macro_log::row[bank];
+      bank_load_read[bank] = load_read;
+    end
+    lsu_macro_log::clear();
+  endtask
 
   // SEQUENCE HELPERS
   task automatic wait_cycles(int count);
@@ -626,6 +690,13 @@ module lsu_tb;
     $display("STATS loads %0d replays %0d rejects %0d flushes %0d refills %0d store-throughs %0d page errors %0d",
              core.loads_done, core.replays, core.rejects, core.flushes, l2.refills, l2.throughs_taken,
              core.page_errors);
+    if (lsu_macro_log::sram_models != 16 || lsu_macro_log::unplaced.size() > 0
+        || !(lsu_macro_log::gate_models inside {0, 8}))
+      lsu_report::fail($sformatf("bank models: %0d macros and %0d output gates found, %0d without a bank number",
+                                 lsu_macro_log::sram_models, lsu_macro_log::gate_models,
+                                 lsu_macro_log::unplaced.size()));
+    $display("BANKS reads %0d merges %0d output loads %0d%0s", bank_reads, bank_merges, bank_output_loads,
+             lsu_macro_log::gate_models == 0 ? " (no clock gate models, output loads not checked)" : "");
     if (lsu_report::errors == 0) begin
       $display("BENCH PASS");
     end else begin

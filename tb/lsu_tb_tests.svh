@@ -287,6 +287,30 @@
         wait_idle();
       end
 
+    // every queue entry in turn holds an uncommitted store whose bytes lie in the second block of
+    // a load on either pipe, once from the block ahead and once from a store that starts in the
+    // load's own block; loads whose second block is 2 KiB away must not take them
+    warm(0, 34, 1);
+    for (int index = 0; index < 2 * SQ_DEPTH; index++) begin
+      int    block;
+      lsu_op loads [$];
+      block = 64 * 2 + 16 * (1 + index % 3);
+      core.auto_commit = 0;
+      if (index < SQ_DEPTH)
+        store(first, va(0, block + 8), 7, index % 2);
+      else
+        store(first, va(0, block - 2), 15, index % 2);
+      wait_stores_ready();
+      for (int pipe = 0; pipe < 2; pipe++) begin
+        loads.push_back(load(va(0, block - 4), 15, pipe, pipe));
+        loads.push_back(load(va(0, block + 2048 - 4), 15, 0, pipe));
+      end
+      foreach (loads[load_index])
+        wait_done(loads[load_index]);
+      core.auto_commit = 1;
+      wait_idle();
+    end
+
     // the queue wraps many times under random traffic with slow commits
     gen_spread = 1;
     gen_pages = 2;
@@ -581,6 +605,24 @@
     int        waited;
     int        count_before;
     cycle_limit = 6000;
+
+    // a core reset with no miss outstanding leaves both miss ids free, so two misses go out together
+    core_reset(4);
+    wait_idle();
+    l2.hold_refills = 1;
+    count_before = l2.requests;
+    first = load(va(8, 28 * 64), 15);
+    second = load(va(9, 29 * 64), 15, 0, 1);
+    waited = 0;
+    while (l2.requests < count_before + 2 && waited < 100) begin
+      wait_cycles(1);
+      waited++;
+    end
+    if (l2.requests < count_before + 2)
+      lsu_report::fail("after a core reset with no miss outstanding, two misses could not both be outstanding");
+    l2.hold_refills = 0;
+    wait_idle();
+
     cfg_write(REG_INJECT, 32'h4);
     page_error_load(op, 0);
     warm(0, 0, 6);

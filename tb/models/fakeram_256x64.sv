@@ -1,3 +1,5 @@
+`include "tb/models/lsu_macro_log.svh"
+
 // Simulation model of the 256x64 SRAM macro: writes replace the row, reads return the old row.
 module fakeram_256x64 (
   output logic [63:0] rd_out,
@@ -9,6 +11,8 @@ module fakeram_256x64 (
 );
 
   logic [63:0] mem [0:255];
+  int          bank;
+  bit          high;
 
   // An unknown enable, write or address may have written any row, so the whole array becomes unknown.
   always_ff @(posedge clk) begin
@@ -23,5 +27,18 @@ module fakeram_256x64 (
       rd_out <= mem[addr_in];
     end
   end
+
+  // BANK ACTIVITY FOR THE TESTBENCH
+  initial begin
+    bank = lsu_macro_log::bank_of($sformatf("%m"));
+    high = lsu_macro_log::path_has($sformatf("%m"), "high");
+    lsu_macro_log::sram_models++;
+    if (bank < 0)
+      lsu_macro_log::unplaced.push_back($sformatf("%m"));
+  end
+
+  always @(posedge clk)
+    if (bank >= 0)
+      lsu_macro_log::sram_edge(bank, high, ce_in, we_in, addr_in);
 
 endmodule
