@@ -5,7 +5,8 @@ Gallinule-LSU design review
 The plan was reviewed before design work, from the requirements and the plan alone, by
 working concrete cases through it. Each finding below came with a failing case, and the
 plan was fixed where a fix is given. DR-13 to DR-17 come from the same review of the
-architecture after those fixes. Runs are named by the testbench's ``+test`` name. The
+architecture after those fixes, and DR-18 to DR-21 from a reading of the first full
+layout. Runs are named by the testbench's ``+test`` name. The
 fixes are part of *Gallinule-LSU specification* and *Gallinule-LSU interface*.
 
 .. list-table::
@@ -157,3 +158,34 @@ fixes are part of *Gallinule-LSU specification* and *Gallinule-LSU interface*.
      - Acceptance is recorded per id. An unaccepted request stays valid across the core
        reset until the L2 takes it, and its id then drains.
      - reset_core, message model
+   * - DR-18
+     - The pin placer chose every position inside an edge region, so the order along each
+       edge followed the placer and moved with each placement, while the issue queue,
+       register file and L2 slice are built to this block's pins.
+     - medium
+     - A committed pin order by edge and group, each bus in bit order, from which the flow
+       places every pin. The floorplan check fails on a pin off its place, and the
+       abstract is written and read back in that order.
+     - ``make check-floorplan`` (pin_order), ``make check-pin-order-faults``, ``make views``
+   * - DR-19
+     - Hold repair added 9,004 cells, 6,469 of them on scan hops between flops under
+       different clock gates, whose trees put the capture clock up to 30 ps late.
+     - low
+     - Chains keep the flops of one clock gate together, the HB delay cells are allowed,
+       and the hold margin is 8 ps. Full-7 has 2,529 hold cells.
+     - runs/hold-1.rst, sign-off slack and clocks
+   * - DR-20
+     - Five mutants survived: a free miss id made draining by a core reset, forwarding into
+       a load's second 16-byte block for one queue entry, and the output register enables
+       of two banks.
+     - low
+     - The rule for bank macro enables and output register loads is stated and checked at
+       the SRAM models, and the forward and reset_core runs have directed cases.
+     - sign-off mutants (30 of 30, 20 of 20), forward, reset_core, every run
+   * - DR-21
+     - Setup slack at SS was +13.8 ps, from ``cmp_flush_sqid`` into the store queue's
+       entry clock-gate enables, after delay buffers in front of early clock gates.
+     - medium
+     - Read again after DR-18 and DR-19: the worst path now ends at the store queue's hit
+       flags with +23.0 ps (full-6), spent in the flush compare, so nothing more changed.
+     - runs/hold-1.rst, sign-off slack

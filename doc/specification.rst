@@ -746,7 +746,9 @@ seconds. Each ends with ``BENCH PASS`` and has a watchdog.
    * - forward
      - Forwarding byte by byte from several stores, data or address not yet arrived, a
        younger store, the wrap bit and a full queue, partial and full stores to one
-       doubleword in both orders, and a load racing an older store's bank write.
+       doubleword in both orders, a load racing an older store's bank write, and every
+       queue entry in turn forwarding into the second 16-byte block of a load on either
+       pipe, with a block 2 KiB away that must not forward.
    * - cross
      - Line-crossing loads and stores with a different page number on the next request,
        split pieces with the residue kept and overwritten, and page-crossing errors.
@@ -761,7 +763,8 @@ seconds. Each ends with ``BENCH PASS`` and has a watchdog.
    * - reset_core
      - ``rst_n`` alone in mid-traffic with a miss request not yet accepted, a refill in
        flight and a store-through pending, the rejected first cycle, the first cycle taken
-       after the walk, and draining ids.
+       after the walk, draining ids, and a reset with no miss outstanding followed by two
+       misses at once.
    * - reset_cfg
      - ``cfg_rst_n`` alone in mid-traffic with error events arriving, AXI outputs low
        during it, and an access in the first ``cfg_clk`` cycle after it.
