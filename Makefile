@@ -32,7 +32,7 @@ design:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design --out build/signoff/design
 
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage,goals -j $(THREADS) --out build/signoff/bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(THREADS) --out build/signoff/bench
 
 early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) -j $(THREADS) --out build/signoff/early
@@ -59,9 +59,11 @@ signoff: final views
 	exit $$status
 
 # The checks of every landing: the bench with mutants and coverage, the flow through placement with its
-# floorplan check, the own simulations, equivalence of the placed netlist and early sign-off.
+# floorplan check, the own simulations, equivalence of the placed netlist and early sign-off. The goals
+# check waits for the whole run, since the die area goal needs the routed layout; here the workload and
+# latency runs fail by themselves under 1.8 loads per cycle or over 8 cycles.
 test:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage,goals -j $(THREADS) --out build/signoff/ci-bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(THREADS) --out build/signoff/ci-bench
 	$(MAKE) synth
 	$(MAKE) place FLOW_THREADS=$(THREADS)
 	$(MAKE) check-floorplan FLOW_THREADS=$(THREADS)
