@@ -10,8 +10,8 @@ VIEW_MODES = func shift
 VIEW_LEFS = $(call flow_variable,TECH_LEF) $(call flow_variable,SC_LEF) $(call flow_variable,ADDITIONAL_LEFS)
 mode_sdc = $(abspath constraints/lsu_$(1).sdc)
 
-# The run that made the layout, for the manifest: make views LAYOUT_RUN=full-6
-LAYOUT_RUN ?= release-1
+# The run that made the layout, for the manifest: make views LAYOUT_RUN=full-8
+LAYOUT_RUN ?= full-7
 
 # SDC CHECK
 # One session reads the mode's constraints, which count from the tree, and one the hand-off copy, on the
