@@ -1,0 +1,19 @@
+name,figure,value
+lsu,bench_cycles,5630
+lsu,bench_load_to_use_cycles,8
+lsu,bench_loads_per_cycle,2
+lsu,bench_offset_loads_per_cycle,1.6
+lsu,bench_stream_from_ns,1703.2
+lsu,bench_stream_to_ns,3936.3
+lsu,cell_area_um2,8828.83
+lsu,core_area_um2,53857.4
+lsu,die_area_um2,55922.6
+lsu,excepted_endpoints,0
+lsu,exceptions,2
+lsu,hold_slack_ns,0.008009
+lsu,period_ns,1.111
+lsu,power_mw,159.729
+lsu,setup_slack_ns,0.02403
+lsu,synth_cells,47978
+lsu,timed_endpoints,48520
+lsu,wire_length_um,871258
