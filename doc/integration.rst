@@ -9,9 +9,15 @@ on the south. These notes say what the parent must provide and what it can rely 
 port-level behaviour is specified in *Gallinule-LSU interface*.
 
 The block is 193.752 um wide and 288.63 um tall. The layout figures below come from the
-routed layout of run full-4 and the views that ``make views`` built from it. That layout
-still has the earlier pin placement, and the figures will be renewed with the layout that
-takes the pin order below.
+routed layout of run full-7 and the views that ``make views`` built from it, and the
+sign-off figures from record signoff-4, the whole sign-off run with ``--record`` on that
+layout, which passed. ``make signoff`` rebuilt full-7 exactly (the same placed DEF and
+routed netlist) from a clean checkout, and the views handed over come from the rebuild of
+the release run release-1, whose manifest names the layout full-7.
+
+Run full-7 places the pins in the order of the table below. The floorplan check found every
+port at its place in that order, and ``make views`` checked that the abstract lists the pins
+in the same order, each on its edge and layer.
 
 .. include:: pin_table.rst
 
@@ -134,7 +140,7 @@ late, and names the register nearest that mean as the reference. Each budget the
 from the reference register's arrival. The hand-off SDC states the same budgets as plain
 delays from the clock edge, so it needs nothing but the layout. Because the arrival
 differs by about 100 ps between the corners, there is one file per mode and corner. The
-arrivals of run full-4, from the flow's extraction:
+arrivals of run full-7, from the flow's extraction:
 
 .. list-table::
    :header-rows: 1
@@ -149,62 +155,62 @@ arrivals of run full-4, from the flow's extraction:
    * - func
      - slow
      - clk
-     - 258.3 ps
-     - ``u_refill.l2_req_addr[11]``
-     - 239.5 ps, 277.2 ps
+     - 257.5 ps
+     - ``u_bank4.read_data[26]``
+     - 238.1 ps, 276.8 ps
    * - func
      - slow
      - cfg_clk
-     - 267.4 ps
-     - ``u_config.read_data[6]``
-     - 248.5 ps, 286.3 ps
+     - 251.4 ps
+     - ``u_config.held_address[7]``
+     - 232.4 ps, 270.5 ps
    * - func
      - fast
      - clk
-     - 150.9 ps
-     - ``u_refill.beat_data[89]``
-     - 140.3 ps, 161.4 ps
+     - 148.4 ps
+     - ``u_store_queue.g_forward[0].u_forward.result_lane_data[126]``
+     - 137.6 ps, 159.2 ps
    * - func
      - fast
      - cfg_clk
-     - 156.1 ps
-     - ``u_config.read_data[1]``
-     - 144.9 ps, 165.9 ps
+     - 145.5 ps
+     - ``u_config.log_info[5]``
+     - 135.0 ps, 155.9 ps
    * - shift
      - slow
      - clk
-     - 258.4 ps
-     - ``u_bank3.read_data[46]``
-     - 238.5 ps, 278.2 ps
+     - 257.4 ps
+     - ``u_store_queue.g_entry[2].data_q[67]``
+     - 238.0 ps, 276.8 ps
    * - shift
      - fast
      - clk
-     - 150.9 ps
-     - ``u_store_queue.g_forward[1].u_forward.result_lane_data[43]``
-     - 140.3 ps, 161.6 ps
+     - 148.4 ps
+     - ``u_write_path.g_entry[2].block_q[5]``
+     - 138.3 ps, 158.5 ps
 
 An input's maximum delay is its budget plus the late arrival, and its minimum delay is the
 early arrival. An output's maximum delay is its budget less the early arrival, and its
 minimum delay is the late arrival, negated. A delay on ``cfg_clk`` already counts from
 that clock's arrival at the divider's gate, so its numbers hold only the rest of the way.
 Its input delays are also widened by the gate's spread between early and late arrival
-(21.7 ps at the slow corner), which the timer credits back as common clock path. At the
-slow corner a 445 ps input budget on ``clk`` thus becomes 722.153 ps and a
-445 ps output budget 205.519 ps.
+(26.6 ps at the slow corner on full-7), which the timer credits back as common clock path.
+At the slow corner a 445 ps input budget on ``clk`` thus becomes 721.839 ps and a 445 ps
+output budget 206.878 ps.
 
 A plain delay gets no credit for clock path that a port register shares with the
 reference register, so the hand-off SDC is stricter than our own at some ports, by up to
-37.7 ps at the slow corner on full-4 (``l2_req_addr[11]``, launched by the reference register
-itself). Sign-off's own extraction of full-4 puts the mean arrival on ``clk`` at 259.8 ps
-(slow) and 152.3 ps (fast), about 1.5 ps later than the flow's (run signoff-2, clocks).
+23.6 ps at the slow corner on full-7 (the hold check of ``scan_out[5]``). Sign-off's own
+extraction of full-7 puts the mean arrival on ``clk`` at 259.0 ps (slow) and 149.9 ps (fast),
+about 1.5 ps later than the flow's (run signoff-4, clocks).
 
 ``make views`` checks each hand-off SDC against the mode's own constraints, on the same
 layout and corner, and fails when the copy sources a file, names sign-off's SDC procedures
 or an inner reference pin, differs in clocks, port delays, loads, drivers or exceptions, or
 leaves any port slack more lenient. The same check runs alone as ``make check-handoff-sdc
-CHECK_SDC=file CHECK_MODE=func CHECK_CORNER=slow``. On full-4 all four files pass, and
-the worst port slack under the functional hand-off SDC is +12.4 ps at the slow corner
-(``cmp_flush_sqid[2]``).
+CHECK_SDC=file CHECK_MODE=func CHECK_CORNER=slow``. On full-7 all four files pass, and
+the worst port slack under the functional hand-off SDC is +22.0 ps at the slow corner
+(``cmp_flush_sqid[1]``).
 
 Insertion delay and skew
 ========================
@@ -219,8 +225,7 @@ group that faces it.
 ``make views`` writes the report for each corner (``lsu_insertion_slow.rpt``,
 ``lsu_insertion_fast.rpt``) from the routed layout and its extraction. A register counts
 for a group when it captures from one of the group's inputs or launches one of its
-outputs. The excerpt below is from the layout of run full-4, in ps, and will be renewed
-with the next layout.
+outputs. The excerpt below is from the layout of run full-7, in ps.
 
 .. list-table::
    :header-rows: 1
@@ -236,112 +241,119 @@ with the next layout.
    * - iss_ld0
      - clk
      - 48
-     - 249.3 / 251.9 / 254.2
-     - 147.0 / 148.0 / 149.4
-     - 4.8
-     - 2.4
+     - 237.9 / 240.0 / 254.1
+     - 135.2 / 137.0 / 144.4
+     - 16.1
+     - 9.2
    * - iss_ld1
      - clk
      - 48
-     - 246.5 / 252.3 / 254.7
-     - 145.1 / 148.3 / 149.7
-     - 8.2
-     - 4.6
+     - 245.6 / 246.9 / 253.2
+     - 141.9 / 142.9 / 143.9
+     - 7.6
+     - 2.0
    * - iss_st
      - clk
      - 47
-     - 241.4 / 253.9 / 255.8
-     - 141.6 / 148.8 / 150.2
-     - 14.4
-     - 8.5
+     - 252.9 / 259.8 / 260.6
+     - 143.8 / 148.0 / 148.5
+     - 7.7
+     - 4.7
    * - std
      - clk
      - 2,340
-     - 246.2 / 254.8 / 264.0
-     - 142.3 / 147.6 / 155.0
-     - 17.8
-     - 12.7
+     - 248.6 / 255.6 / 264.6
+     - 140.8 / 146.3 / 152.4
+     - 16.0
+     - 11.6
    * - res0
      - clk
      - 138
-     - 249.9 / 266.6 / 269.1
-     - 143.7 / 156.5 / 158.1
-     - 19.2
-     - 14.4
+     - 252.7 / 254.8 / 258.6
+     - 146.2 / 148.0 / 153.6
+     - 5.8
+     - 7.4
    * - res1
      - clk
      - 138
-     - 248.9 / 279.3 / 280.9
-     - 142.9 / 160.8 / 164.4
-     - 32.0
-     - 21.5
+     - 243.3 / 257.1 / 259.9
+     - 140.1 / 148.3 / 149.9
+     - 16.6
+     - 9.8
    * - xlt
      - clk
      - 120
-     - 253.5 / 262.5 / 269.7
-     - 148.4 / 153.1 / 158.0
-     - 16.2
-     - 9.6
+     - 240.4 / 242.6 / 245.9
+     - 138.1 / 141.6 / 143.7
+     - 5.5
+     - 5.6
    * - cmp
      - clk
      - 247
-     - 240.9 / 252.4 / 268.1
-     - 141.2 / 147.2 / 157.3
-     - 27.2
-     - 16.1
+     - 240.7 / 254.0 / 270.2
+     - 135.6 / 145.0 / 152.4
+     - 29.5
+     - 16.7
    * - l2
      - clk
      - 527
-     - 244.0 / 253.9 / 262.9
-     - 144.6 / 151.6 / 158.5
-     - 18.9
-     - 13.8
+     - 239.7 / 255.4 / 276.3
+     - 141.7 / 151.7 / 158.0
+     - 36.5
+     - 16.3
    * - cfg
      - cfg_clk
      - 84
-     - 258.8 / 267.4 / 273.1
-     - 150.8 / 156.1 / 159.9
-     - 14.3
-     - 9.0
+     - 250.2 / 251.4 / 253.3
+     - 144.4 / 145.5 / 146.8
+     - 3.1
+     - 2.4
    * - scan
      - clk
      - 15
-     - 247.8 / 253.1 / 268.5
-     - 142.2 / 147.8 / 157.8
-     - 20.6
-     - 15.6
+     - 247.2 / 256.2 / 268.9
+     - 142.8 / 148.5 / 156.1
+     - 21.7
+     - 13.3
    * - scan
      - cfg_clk
      - 1
-     - 273.0
-     - 159.7
+     - 251.2
+     - 145.2
      - 0
      - 0
    * - div_phase
      - clk
      - 1
-     - 249.8
-     - 143.6
+     - 254.3
+     - 147.1
      - 0
      - 0
+   * - rst_n
+     - clk
+     - 486
+     - 236.9 / 254.1 / 282.0
+     - 132.9 / 146.0 / 158.0
+     - 45.2
+     - 25.1
    * - all
      - clk
-     - 3,787
-     - 240.8 / 256.0 / 280.9
-     - 141.2 / 149.2 / 164.4
-     - 40.1
-     - 23.2
+     - 3,786
+     - 236.9 / 254.9 / 282.0
+     - 132.9 / 146.9 / 158.0
+     - 45.2
+     - 25.1
    * - all
      - cfg_clk
      - 84
-     - 258.8 / 267.4 / 273.1
-     - 150.8 / 156.1 / 159.9
-     - 14.3
-     - 9.0
+     - 250.2 / 251.4 / 253.3
+     - 144.4 / 145.5 / 146.8
+     - 3.1
+     - 2.4
 
 Insertion is the rising clock arrival at the register's clock pin, counted from the clock
 port and taken midway between the early and the late arrival. The ``rst_n`` registers
-(486) are counted in the totals. The limits are met at both corners. The report in the
+are counted in the totals. The limits are met at both corners. The report in the
 views gives the earliest and latest register of each clock.
 
 Power grid
@@ -350,7 +362,7 @@ Power grid
 The block is fed over its M9 supply straps, which are its supply pins, and the parent's
 grid lands on them. Each strap is 1.6 um wide and runs from y = 2.151 um to about
 y = 286.5 um. The straps come in sets of one VDD and one VSS strap, 2 um apart, so each
-VSS strap starts 3.6 um east of its VDD strap. In run full-4 the VDD straps start at
+VSS strap starts 3.6 um east of its VDD strap. In run full-7 the VDD straps start at
 x = 9.51, 31.01, 57.12, 72.48, 87.84, 103.2, 118.56, 133.92, 149.28, 170.528 and
 182.304 um, 11 of each net.
 
@@ -364,12 +376,12 @@ M8 straps run inside the block over the SRAMs only, and the block has no supply 
 M9.
 
 The specification gives the block 3% of the supply on each rail as its own share of the
-static drop, at the typical corner with 4 mW per SRAM. Run full-4 takes 2.48% (17.4 mV,
-VDD) and 2.37% (VSS) of it in sign-off (run signoff-2, ir), so 0.52% of the block's share
-is left. Sign-off held every M9 strap at the supply along its whole length. The drop of
-the parent's grid down to our straps adds to ours and is budgeted at the parent. A parent
-that feeds the straps at fewer points adds the drop along them, which is not small because
-M9 is thin, and that drop counts against its own share.
+static drop, at the typical corner with 4 mW per SRAM. Run full-7 takes 2.48% (17.4 mV,
+VDD) and 2.37% (16.6 mV, VSS) of it in sign-off (run signoff-4, ir), so 0.52% of the
+block's share is left. Sign-off held every M9 strap at the supply along its whole length.
+The drop of the parent's grid down to our straps adds to ours and is budgeted at the
+parent. A parent that feeds the straps at fewer points adds the drop along them, which is
+not small because M9 is thin, and that drop counts against its own share.
 
 Layers
 ======
@@ -377,7 +389,7 @@ Layers
 The abstract blocks M1 to M9 over the whole outline, so the parent routes no signal and no
 grid across the block. Only the pins are open, the signal pins on M4 and M5 at the edges
 and the supply straps on M9. Inside, signal wires run on M2 to M7 and the clock on M5 to
-M7. Sign-off found no signal wire on M1, M8 or M9 (run signoff-2, routing).
+M7. Sign-off found no signal wire on M1, M8 or M9 (run signoff-4, routing).
 
 SQ_DEPTH and credits
 ====================
