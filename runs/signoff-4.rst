@@ -100,6 +100,12 @@ The own checks of the same command, on the same layout::
      - 55,922.6 um2 (goal 55,900 to 55,923)
 
 What it did not cover: the DRC deck ran on 116 of the 580 windows of 10 um, as sign-off
-samples them. We ran sign-off's DRC again on the same layout with ``--seed 2`` and
-``--seed 3`` (each another 116 windows) while the release run went on; the README records
-what they found. Every figure that rests on the SRAMs' typical-only views is an estimate.
+samples them. We ran sign-off's DRC again on the same layout, alone, with two more draws::
+
+  --seed 2   PASS  drc  3 of 3 items passed, 1711 s   45520 markers in 15 stock rules
+  --seed 3   PASS  drc  3 of 3 items passed, 1581 s   41935 markers in 16 stock rules
+  (whole run, seed of the run: 42753 markers in 16 stock rules)
+
+Each draw covers 116 windows. How far the three draws overlap was not counted, so some
+windows of the die were never checked by the deck. Every figure that rests on the SRAMs'
+typical-only views is an estimate.
