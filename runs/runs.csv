@@ -34,3 +34,4 @@ full-6,synthesis of the frozen RTL with the frozen outline,final,23.1,0.0,8.1,7,
 signoff-3,synthesis of the frozen RTL with the frozen outline,sign-off slack of full-6,23.0,0.0,8.0,7,0,29682,55,hold-1.rst
 full-7,synthesis of the frozen RTL with the frozen outline,final,22.8,0.0,8.1,7,0,29683,55,hold-1.rst
 signoff-4,synthesis of the frozen RTL with the frozen outline,whole sign-off of full-7 with --record,24.0,0.0,8.0,7,0,29683,55,signoff-4.rst
+release-1,synthesis of the frozen RTL with the frozen outline,whole sign-off of full-7 with --release,24.0,0.0,8.0,7,0,29683,55,release-1.rst
