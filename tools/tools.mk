@@ -31,17 +31,18 @@ SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* DFFASRHQN* DHL* D
 
 SYNTH_EFFORT ?= high
 SYNTH_DIR ?= build/synth
+SYNTH_RTL_FILES ?= $(RTL_FILES)
 SQ_DEPTH ?=
 
 synth_environment = \
-  SYNTH_TOP='$(TOP)' SYNTH_RTL='$(RTL_FILES)' SYNTH_SDC='$(FUNC_SDC)' SYNTH_SDC_DIR=/opt/signoff \
+  SYNTH_TOP='$(TOP)' SYNTH_RTL='$(SYNTH_RTL_FILES)' SYNTH_SDC='$(FUNC_SDC)' SYNTH_SDC_DIR=/opt/signoff \
   SYNTH_LIBS='$(SYNTH_LIBS)' SYNTH_MACRO_LIBS='$(SYNTH_MACRO_LIBS)' SYNTH_LEFS='$(SYNTH_LEFS)' \
   SYNTH_WIRE_RC='$(ASAP7_DIR)/setRC.tcl' SYNTH_DONT_USE='$(SYNTH_DONT_USE)' \
   SYNTH_CLOCK_GATE='$(SYNTH_CLOCK_GATE)' SYNTH_THREADS='$(THREADS)' SYNTH_EFFORT='$(SYNTH_EFFORT)' \
   SYNTH_PARAMETERS='$(if $(SQ_DEPTH),SQ_DEPTH=$(SQ_DEPTH))'
 
 # SYNTHESIS
-$(SYNTH_DIR)/$(TOP).v: $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl
+$(SYNTH_DIR)/$(TOP).v: $(SYNTH_RTL_FILES) $(FUNC_SDC) tools/synth.tcl
 	@mkdir -p $(@D)
 	@echo "synthesis of $(TOP) into $@"
 	@$(synth_environment) SYNTH_OUT='$(@D)' SYNTH_KEEP_UNITS=0 \
@@ -50,7 +51,7 @@ $(SYNTH_DIR)/$(TOP).v: $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl
 	@grep -h 'FLOW-040\|PROOF-001' $(@D)/synth.log
 
 # The same build with every module kept, for cell counts by unit.
-$(SYNTH_DIR)/units/cells.txt: $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl
+$(SYNTH_DIR)/units/cells.txt: $(SYNTH_RTL_FILES) $(FUNC_SDC) tools/synth.tcl
 	@mkdir -p $(@D)
 	@echo "synthesis of $(TOP) with its modules kept, into $(@D)"
 	@$(synth_environment) SYNTH_OUT='$(@D)' SYNTH_KEEP_UNITS=1 \
@@ -105,3 +106,20 @@ $(EQUIV_DIR)/placed/pass: $(EQUIV_DIR)/synth/pass $(PLACED_NETLIST) tools/eqchec
 	tclsh tools/eqcheck/drop_port.tcl scan_out $(PLACED_NETLIST) $(EQ_PLACED_DIR)/in/netlist.v
 	$(call eqcheck_job,$(EQ_PLACED_DIR),placed.yaml)
 	touch $@
+
+# NETLIST COMPARISON FOR THE ECO
+# The released netlist against the patched one, register by register, in one sweep that lists every point
+# that differs. The checker ends such a sweep with exit 2; the list is taken only when no point is open.
+EQ_ECO_DIR = $(EQ_ROOT)/eco
+
+$(ECO_DIR)/changes.txt: $(SYNTH_DIR)/$(TOP).v $(ECO_SYNTH_DIR)/$(TOP).v tools/eqcheck/eco_diff.yaml tools/eqcheck/changed_registers.py | build
+	@rm -rf $(EQ_ECO_DIR) && mkdir -p $(EQ_ECO_DIR)/in
+	cp $(SYNTH_DIR)/$(TOP).v $(EQ_ECO_DIR)/in/released.v
+	cp $(ECO_SYNTH_DIR)/$(TOP).v $(EQ_ECO_DIR)/in/patched.v
+	@sed -e "s|@TOP@|$(TOP)|g" -e "s|@LIBS@|$(eqcheck_libs)|" -e "s|@THREADS@|$(THREADS)|" \
+	  tools/eqcheck/eco_diff.yaml > $(EQ_ECO_DIR)/job.yaml
+	@echo "netlist comparison in $(EQ_ECO_DIR)"
+	@cd $(EQ_ECO_DIR) && { $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -2 eqcheck.log; test $$status -eq 2; }
+	python3 tools/eqcheck/changed_registers.py $(EQ_ECO_DIR)/report.json > $@.new
+	mv $@.new $@
+	cat $@

@@ -3,15 +3,17 @@
 # HAND-OFF VIEWS
 # Every view comes from the routed layout, one session for each corner and mode, and the target fails
 # when any step fails. Logs and the tables of the SDC check stay beside the views, in views_work.
-VIEWS_DIR = $(FLOW_BUILD)/views
-VIEWS_WORK = $(FLOW_BUILD)/views_work
+VIEWS_RESULTS ?= $(FLOW_RESULTS)
+VIEWS_DIR ?= $(FLOW_BUILD)/views
+VIEWS_WORK ?= $(FLOW_BUILD)/views_work
 VIEW_CORNERS = slow fast
 VIEW_MODES = func shift
 VIEW_LEFS = $(call flow_variable,TECH_LEF) $(call flow_variable,SC_LEF) $(call flow_variable,ADDITIONAL_LEFS)
 mode_sdc = $(abspath constraints/lsu_$(1).sdc)
 
-# The run that made the layout, for the manifest: make views LAYOUT_RUN=full-8
+# The run that made the layout, and the ECO that changed it, for the manifest: make views LAYOUT_RUN=full-8
 LAYOUT_RUN ?= full-7
+LAYOUT_ECO ?=
 
 # SDC CHECK
 # One session reads the mode's constraints, which count from the tree, and one the hand-off copy, on the
@@ -22,7 +24,7 @@ CHECK_CORNER ?= slow
 CHECK_DIR ?= $(VIEWS_WORK)/check
 
 define sdc_table
-CORNER=$(2) LIB_FILES="$$libs" ODB_FILE=$(FLOW_RESULTS)/6_final.odb SPEF_FILE=$(FLOW_RESULTS)/6_final_$(2).spef \
+CORNER=$(2) LIB_FILES="$$libs" ODB_FILE=$(VIEWS_RESULTS)/6_final.odb SPEF_FILE=$(VIEWS_RESULTS)/6_final_$(2).spef \
 SDC_FILE=$(1) TABLE_FILE=$(3).tsv DUMP_FILE=$(3).sdc \
   $(ROUTER) -exit -no_splash -threads $(FLOW_THREADS) $(abspath scripts/$(or $(4),sdc_port_table).tcl) > $(3).log 2>&1 \
   || { tail -3 $(3).log; exit 1; }
@@ -42,7 +44,7 @@ check-handoff-sdc:
 	$(call sdc_compare,$(CHECK_SDC),$(CHECK_DIR)/source,$(CHECK_DIR)/handoff)
 
 # VIEWS
-views: $(FLOW_RESULTS)/6_final.gds
+views: $(VIEWS_RESULTS)/6_final.gds
 	rm -rf $(VIEWS_DIR) $(VIEWS_WORK)
 	mkdir -p $(VIEWS_DIR) $(VIEWS_WORK)
 	@for corner in $(VIEW_CORNERS); do \
@@ -60,25 +62,25 @@ views: $(FLOW_RESULTS)/6_final.gds
 	  done; \
 	  echo "views: timing view at the $$corner corner"; \
 	  grep -v '^set_driving_cell' $(VIEWS_DIR)/lsu_func_$$corner.sdc > $(VIEWS_WORK)/lsu_model_$$corner.sdc; \
-	  VIEW_CORNER=$$corner VIEW_LEFS="$(VIEW_LEFS)" VIEW_LIBS="$$libs" VIEW_ODB=$(FLOW_RESULTS)/6_final.odb \
-	  VIEW_SDC=$(VIEWS_WORK)/lsu_model_$$corner.sdc VIEW_SPEF=$(FLOW_RESULTS)/6_final_$$corner.spef \
+	  VIEW_CORNER=$$corner VIEW_LEFS="$(VIEW_LEFS)" VIEW_LIBS="$$libs" VIEW_ODB=$(VIEWS_RESULTS)/6_final.odb \
+	  VIEW_SDC=$(VIEWS_WORK)/lsu_model_$$corner.sdc VIEW_SPEF=$(VIEWS_RESULTS)/6_final_$$corner.spef \
 	  VIEW_LIB=$(VIEWS_DIR)/lsu_$$corner.lib VIEW_LEF=$$(test $$corner = slow && echo $(VIEWS_WORK)/lsu_abstract.lef) \
 	    $(ROUTER) -exit -no_splash -threads $(FLOW_THREADS) $(abspath flow/views.tcl) \
 	    > $(VIEWS_WORK)/views_$$corner.log 2>&1 || { tail -5 $(VIEWS_WORK)/views_$$corner.log; exit 1; }; \
 	  test -s $(VIEWS_DIR)/lsu_$$corner.lib || { echo "views: no timing view for $$corner"; exit 1; }; \
-	  cp $(FLOW_RESULTS)/6_final_$$corner.spef $(VIEWS_DIR)/lsu_$$corner.spef; \
+	  cp $(VIEWS_RESULTS)/6_final_$$corner.spef $(VIEWS_DIR)/lsu_$$corner.spef; \
 	done
 	test -s $(VIEWS_WORK)/lsu_abstract.lef
 	python3 -B scripts/order_lef.py $(VIEWS_WORK)/lsu_abstract.lef $(PIN_ORDER) $(VIEWS_DIR)/lsu.lef
 	python3 -B scripts/check_lef_pins.py $(VIEWS_DIR)/lsu.lef $(PIN_ORDER)
-	$(MAKE) --no-print-directory insertion-delay CLOCK_TREE_DEF=$(FLOW_RESULTS)/6_final.def \
-	  CLOCK_TREE_SPEF=$(FLOW_RESULTS)/6_final_slow.spef INSERTION_CORNERS="$(VIEW_CORNERS)" \
+	$(MAKE) --no-print-directory insertion-delay CLOCK_TREE_DEF=$(VIEWS_RESULTS)/6_final.def \
+	  CLOCK_TREE_SPEF=$(VIEWS_RESULTS)/6_final_slow.spef INSERTION_CORNERS="$(VIEW_CORNERS)" \
 	  INSERTION_DIR=$(VIEWS_WORK)/insertion
 	for corner in $(VIEW_CORNERS); do \
 	  cp $(VIEWS_WORK)/insertion/insertion_delay_$$corner.rpt $(VIEWS_DIR)/lsu_insertion_$$corner.rpt || exit 1; \
 	done
-	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS_DIR)/lsu.gds
-	cp $(FLOW_RESULTS)/6_final.v $(VIEWS_DIR)/lsu.v
-	LAYOUT_RUN=$(LAYOUT_RUN) LAYOUT_DIR=$(FLOW_RESULTS) COMMIT="$$(git describe --always)" \
+	cp $(VIEWS_RESULTS)/6_final.gds $(VIEWS_DIR)/lsu.gds
+	cp $(VIEWS_RESULTS)/6_final.v $(VIEWS_DIR)/lsu.v
+	LAYOUT_RUN=$(LAYOUT_RUN) LAYOUT_ECO="$(LAYOUT_ECO)" LAYOUT_DIR=$(VIEWS_RESULTS) COMMIT="$$(git describe --always)" \
 	COMMIT_ID="$$(git rev-parse HEAD)" python3 scripts/views_manifest.py $(VIEWS_DIR)
 	ls -l $(VIEWS_DIR)
