@@ -4,6 +4,15 @@ FUNC_SDC = constraints/lsu_func.sdc
 SHIFT_SDC = constraints/lsu_shift.sdc
 SIGNOFF_CONFIG = signoff/lsu.toml
 
+# The ECO's patched copy of the design and its build
+ECO_PATCH = eco/id_revision.patch
+ECO_DIR = build/eco
+ECO_SOURCE = $(ECO_DIR)/source
+ECO_DESIGN = $(ECO_DIR)/design.json
+ECO_RTL_FILES = $(addprefix $(ECO_SOURCE)/,$(RTL_FILES))
+ECO_SYNTH_DIR = $(ECO_DIR)/synth
+ECO_SIGNOFF_CONFIG = signoff/lsu_eco.toml
+
 .PHONY: all synth synth-units equiv equiv-placed design bench early signoff test ci
 
 all: synth
@@ -37,33 +46,46 @@ bench:
 early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) -j $(THREADS) --out build/signoff/early
 
-# The routed design, its hand-off views, sign-off and the project's own checks. Every step runs, and
-# the target fails at the end if any of them failed.
+# The routed design, its hand-off views, sign-off and the project's own checks, for the release and for
+# its ECO. Every step runs, and the target fails at the end if any of them failed.
 FINAL_DIR = build/flow/results/asap7/$(TOP)/base
 FINAL_DEF = $(FINAL_DIR)/6_final.def
 FINAL_NETLIST = $(FINAL_DIR)/6_final.v
 FINAL_SPEF = $(FINAL_DIR)/6_final_slow.spef
+ECO_FINAL_DIR = build/flow/results/asap7/$(TOP)/eco
 
-# SIGNOFF_FLAGS passes --record or --release to the sign-off run.
+# SIGNOFF_FLAGS passes --record or --release to the sign-off runs.
 SIGNOFF_FLAGS ?=
 
-signoff: final views
+# own checks on a routed layout: results folder, RTL, checks folder, synthesized netlist
+# The four-state check takes the synthesized netlist, because in the routed one scan_out shows the last flop
+# of a chain, which has no reset, and reads unknown until traffic reaches it.
+define own_checks
+$(MAKE) --no-print-directory check-floorplan CHECK_DEF=$(1)/6_final.def || status=1; \
+$(MAKE) --no-print-directory scan-shift PLACED_NETLIST=$(1)/6_final.v CHECKS_DIR=$(3) || status=1; \
+$(MAKE) --no-print-directory xprop xprop-netlist XPROP_RTL='$(2)' XPROP_NETLIST=$(4) CHECKS_DIR=$(3) || status=1; \
+$(MAKE) --no-print-directory insertion-delay CLOCK_TREE_DEF=$(1)/6_final.def CLOCK_TREE_SPEF=$(1)/6_final_slow.spef \
+  CHECKS_DIR=$(3) || status=1; \
+$(MAKE) --no-print-directory vt-mix VT_MIX_INPUT=$(1)/6_final.def || status=1;
+endef
+
+signoff: final views eco-final eco-views
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(THREADS) --out build/signoff/full || status=1; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
-	$(MAKE) --no-print-directory check-floorplan CHECK_DEF=$(FINAL_DEF) || status=1; \
-	$(MAKE) --no-print-directory scan-shift PLACED_NETLIST=$(FINAL_NETLIST) || status=1; \
-	$(MAKE) --no-print-directory xprop xprop-netlist || status=1; \
-	$(MAKE) --no-print-directory insertion-delay CLOCK_TREE_DEF=$(FINAL_DEF) CLOCK_TREE_SPEF=$(FINAL_SPEF) || status=1; \
-	$(MAKE) --no-print-directory vt-mix VT_MIX_INPUT=$(FINAL_DEF) || status=1; \
+	$(call own_checks,$(FINAL_DIR),$(RTL_FILES),build/checks,$(SYNTH_DIR)/$(TOP).v) \
+	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(THREADS) --out build/signoff/eco || status=1; \
+	$(call own_checks,$(ECO_FINAL_DIR),$(ECO_RTL_FILES),build/checks/eco,$(ECO_SYNTH_DIR)/$(TOP).v) \
 	exit $$status
 
-# The checks of every landing: the bench with mutants and coverage, the flow through placement with its
-# floorplan check, the own simulations, equivalence of the placed netlist and early sign-off. The goals
-# check waits for the whole run, since the die area goal needs the routed layout; here the workload and
-# latency runs fail by themselves under 1.8 loads per cycle or over 8 cycles.
+# The checks of every landing: the bench with mutants and coverage, the bench on the ECO's patched copy, the
+# flow through placement with its floorplan check, the own simulations, equivalence of the placed netlist
+# and early sign-off. The goals check waits for the whole run, since the die area goal needs the routed
+# layout; here the workload and latency runs fail by themselves under 1.8 loads per cycle or over 8 cycles.
 test:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(THREADS) --out build/signoff/ci-bench
+	$(MAKE) eco-source
+	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench -j $(THREADS) --out build/signoff/ci-eco-bench
 	$(MAKE) synth
 	$(MAKE) place FLOW_THREADS=$(THREADS)
 	$(MAKE) check-floorplan FLOW_THREADS=$(THREADS)

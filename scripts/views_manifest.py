@@ -73,6 +73,7 @@ def main():
     views = sys.argv[1]
     layout = os.environ["LAYOUT_DIR"]
     run = os.environ["LAYOUT_RUN"]
+    eco = os.environ.get("LAYOUT_ECO", "").strip()
     commit = os.environ.get("COMMIT", "")
     commit_id = os.environ.get("COMMIT_ID", "")
     if not commit or not commit_id:
@@ -88,6 +89,8 @@ def main():
         f"Layout: run {run}, {os.path.join(layout, '6_final.odb')} of {stamp(os.path.join(layout, '6_final.odb'))}",
         f"Checkout: {commit} ({commit_id})",
     ]
+    if eco:
+        lines.append(f"ECO: {eco}")
     if changed:
         lines.append(f"Not committed: {', '.join(changed)}")
     lines += [

@@ -1,0 +1,70 @@
+# ECO: LAYOUT REVISION IN THE ID REGISTER
+# The released design stays as it is. The patch is applied to a copy of its RTL and testbench, the copy is
+# synthesized on its own, and the ECO edits the routed database of the release into a layout variant of its own.
+
+.PHONY: eco-source eco-synth
+
+eco-source: $(ECO_DESIGN)
+
+# The copy's design file names the patched files, so that sign-off's bench, mutants and coverage run on it.
+$(ECO_DESIGN): design.json $(ECO_PATCH) $(RTL_FILES) $(wildcard tb/*.sv tb/*.svh tb/models/*.sv tb/models/*.svh)
+	rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE)
+	cp -r rtl tb $(ECO_SOURCE)/
+	patch -d $(ECO_SOURCE) -p1 --no-backup-if-mismatch --quiet < $(ECO_PATCH)
+	sed -e 's|"rtl/|"$(ECO_SOURCE)/rtl/|' -e 's|"tb/|"$(ECO_SOURCE)/tb/|' -e 's|"tb"|"$(ECO_SOURCE)/tb"|' design.json > $@
+
+$(ECO_RTL_FILES): $(ECO_DESIGN)
+
+eco-synth: $(ECO_SYNTH_DIR)/$(TOP).v
+
+ifneq ($(SYNTH_DIR),$(ECO_SYNTH_DIR))
+$(ECO_SYNTH_DIR)/$(TOP).v: $(ECO_DESIGN)
+	$(MAKE) --no-print-directory synth SYNTH_DIR=$(ECO_SYNTH_DIR) SYNTH_RTL_FILES='$(ECO_RTL_FILES)'
+endif
+
+eco-changes: $(ECO_DIR)/changes.txt
+
+# ECO ON THE ROUTED DATABASE
+# The script edits the released 6_final database and writes the start of the flow's finishing stage in a
+# variant folder of its own, whose final report, extraction and GDS then run as in the release.
+ECO_RESULTS = $(FLOW_BUILD)/results/asap7/$(TOP)/eco
+ECO_REPORTS = $(FLOW_BUILD)/reports/asap7/$(TOP)/eco
+ECO_ORFS = $(subst FLOW_VARIANT=base,FLOW_VARIANT=eco,$(ORFS))
+id_value = $(shell sed -n "s/.*localparam logic \[31:0\] ID_VALUE = 32'h\([0-9A-Fa-f_]*\);.*/\1/p" $(1))
+
+.PHONY: eco eco-final
+
+eco: $(ECO_RESULTS)/6_1_fill.odb
+
+$(ECO_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/6_final.gds $(ECO_DIR)/changes.txt eco/id_revision.tcl flow/global_route_pre.tcl
+	rm -rf $(ECO_RESULTS) $(ECO_REPORTS) $(FLOW_BUILD)/logs/asap7/$(TOP)/eco $(FLOW_BUILD)/objects/asap7/$(TOP)/eco
+	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS)
+	START_DB=$(FLOW_RESULTS)/6_final.odb ECO_DB=$(ECO_RESULTS)/eco.odb CHANGES=$(ECO_DIR)/changes.txt \
+	ID_OLD=$(call id_value,rtl/lsu_config.sv) ID_NEW=$(call id_value,$(ECO_SOURCE)/rtl/lsu_config.sv) \
+	LAYOUT_SCRIPTS=$(abspath flow) REPORTS_DIR=$(ECO_REPORTS) NETS_FILE=$(ECO_REPORTS)/eco_nets.txt \
+	MIN_ROUTING_LAYER=$(call flow_variable,MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(call flow_variable,MAX_ROUTING_LAYER) \
+	MIN_CLK_ROUTING_LAYER=$(call flow_variable,MIN_CLK_ROUTING_LAYER) \
+	UPPER_LAYER_ADJUSTMENT=$(call flow_variable,UPPER_LAYER_ADJUSTMENT) \
+	ESCAPE_LAYER_ADJUSTMENT=$(call flow_variable,ESCAPE_LAYER_ADJUSTMENT) \
+	  $(ROUTER) -exit -no_splash -threads $(FLOW_THREADS) $(abspath eco/id_revision.tcl) > $(FLOW_BUILD)/eco.log 2>&1 \
+	  || { tail -20 $(FLOW_BUILD)/eco.log; exit 1; }
+	grep '^eco:' $(FLOW_BUILD)/eco.log
+	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	mv $(ECO_RESULTS)/eco.odb $@
+
+eco-final: $(ECO_RESULTS)/6_final.gds
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb $(FLOW_SETTINGS)/final.mk $(FINAL_SCRIPTS)
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+	$(ECO_ORFS) do-6_report
+	$(ECO_ORFS) do-gds
+
+# HAND-OFF VIEWS OF THE ECO LAYOUT
+ECO_LAYOUT_RUN ?= eco-1
+
+.PHONY: eco-views
+
+eco-views: $(ECO_RESULTS)/6_final.gds
+	$(MAKE) --no-print-directory views VIEWS_RESULTS=$(ECO_RESULTS) VIEWS_DIR=$(FLOW_BUILD)/views_eco \
+	  VIEWS_WORK=$(FLOW_BUILD)/views_eco_work LAYOUT_RUN=$(ECO_LAYOUT_RUN) \
+	  LAYOUT_ECO="eco/id_revision.tcl on the routed database of run $(LAYOUT_RUN), layout revision $(call id_value,$(ECO_SOURCE)/rtl/lsu_config.sv)"

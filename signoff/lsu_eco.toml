@@ -1,0 +1,35 @@
+include = ["signoff/lsu.limits.toml", "signoff/lsu.common.toml"]
+design = "build/eco/design.json"
+
+[files]
+synth = "build/eco/synth/lsu.v"
+def = "build/flow/results/asap7/lsu/eco/6_final.def"
+gds = "build/flow/results/asap7/lsu/eco/6_final.gds"
+
+# THE ECO ON THE RELEASED LAYOUT
+# The new cells take the sites of fill cells (filler and decap), which are removed where they go. The
+# comparison counts no fill cell, so cells_removed and placement need no exception for them.
+[frozen]
+start = "build/flow/results/asap7/lsu/base/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+
+# Each bit of the ID that changes is one read-data register whose new value is its old one with the ID
+# word's select term ANDed out (a bit cleared) or ORed in (a bit set): one cell in front of one pin.
+# Release 1.1 changes bits 0 and 1, so two cells.
+[[goal]]
+figure = "cells_added"
+max = 2
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+# The cell that clears a bit reads the two inverse select nets and the old value, the cell that sets a bit
+# reads one select net and the old value, and each drives a new net: 4 + 3 nets.
+[[goal]]
+figure = "nets_rerouted"
+max = 7
