@@ -37,6 +37,7 @@ id_value = $(shell sed -n "s/.*localparam logic \[31:0\] ID_VALUE = 32'h\([0-9A-
 eco: $(ECO_RESULTS)/6_1_fill.odb
 
 $(ECO_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/6_final.gds $(ECO_DIR)/changes.txt eco/id_revision.tcl flow/global_route_pre.tcl
+	$(MAKE) --no-print-directory check-eco-start
 	rm -rf $(ECO_RESULTS) $(ECO_REPORTS) $(FLOW_BUILD)/logs/asap7/$(TOP)/eco $(FLOW_BUILD)/objects/asap7/$(TOP)/eco
 	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS)
 	START_DB=$(FLOW_RESULTS)/6_final.odb ECO_DB=$(ECO_RESULTS)/eco.odb CHANGES=$(ECO_DIR)/changes.txt \
@@ -68,3 +69,16 @@ eco-views: $(ECO_RESULTS)/6_final.gds
 	$(MAKE) --no-print-directory views VIEWS_RESULTS=$(ECO_RESULTS) VIEWS_DIR=$(FLOW_BUILD)/views_eco \
 	  VIEWS_WORK=$(FLOW_BUILD)/views_eco_work LAYOUT_RUN=$(ECO_LAYOUT_RUN) \
 	  LAYOUT_ECO="eco/id_revision.tcl on the routed database of run $(LAYOUT_RUN), layout revision $(call id_value,$(ECO_SOURCE)/rtl/lsu_config.sv)"
+
+# START OF THE ECO
+# The ECO edits the released database, so the rebuilt 1.0 layout must be exactly the one that was
+# signed off as release 1.0 (layout full-7): its final DEF is compared with the digest of that one.
+ECO_START_DIGEST = eco/released_layout.sha256
+
+.PHONY: check-eco-start
+
+check-eco-start:
+	@test -f $(FINAL_DEF) || { echo "check-eco-start: no layout $(FINAL_DEF)"; exit 1; }
+	@built=$$(sha256sum $(FINAL_DEF) | cut -c1-64); released=$$(cut -c1-64 $(ECO_START_DIGEST)); \
+	  if test "$$built" = "$$released"; then echo "check-eco-start: PASS, $(FINAL_DEF) is the released layout"; \
+	  else echo "check-eco-start: FAIL, $(FINAL_DEF) ($$built) is not the released layout ($$released)"; exit 1; fi
