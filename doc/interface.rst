@@ -796,8 +796,8 @@ Register map
    * - 0x000
      - ID
      - read
-     - 0x4C53_5501
-     - Block identifier
+     - 0x4C53_55\ *rr*
+     - [7:0] revision, [31:8] block identifier 0x4C5355
    * - 0x004
      - INJECT
      - read, write
@@ -813,6 +813,11 @@ Register map
      - read
      - 0
      - [5:0] set, [8:6] way, [10:9] copy, [11] kind, [23:16] tag
+
+ID
+   The revision counts layouts from 1 at release 1.0, so release 1.0 reads 0x4C53_5501 and
+   release 1.1 reads 0x4C53_5502. Software can tell the layouts apart by it. The block
+   identifier does not change.
 
 INJECT
    While ``arm`` is set, the next tag write (a refill tag write, a victim invalidation or

@@ -690,6 +690,39 @@ to ``clk`` flops does so through a lockup latch. Shift runs at 100 MHz with 40% 
 period for the scan ports. The project's scan shift simulation passes a pattern through
 every chain.
 
+Releases and ECOs
+=================
+
+A release is a routed layout with its sign-off. The low byte of the ID register holds the
+layout revision, so that software can tell the releases apart.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 74
+
+   * - Release
+     - ID register
+     - Layout
+   * - 1.0
+     - 0x4C53_5501
+     - Built by the flow from the frozen RTL.
+   * - 1.1
+     - 0x4C53_5502
+     - The routed database of 1.0 with one functional ECO, which sets the revision to 2.
+       Nothing else in the function changes.
+
+A change to a released layout is made as an ECO, so that the closed layout is not
+disturbed. The released RTL, testbench and scripts stay as they are, and make still
+rebuilds the released database from them. The RTL and testbench changes are a patch in
+``eco/`` that make applies to a copy, and the copy is synthesized on its own. The ECO
+itself is a script on the routed database. It finds the registers whose next state
+differs between the released netlist and the patched one, adds the fewest cells that
+give them the new function, places those cells in the sites of fill cells next to the
+cells that they feed, and routes only the nets that it touched. No other cell moves or is
+removed, and the clock tree is not touched. The ECO layout has its own sign-off
+configuration, with the same limits, a comparison with the released layout and its own
+ceilings on the cells that it adds and the nets that it routes again.
+
 Verification
 ============
 
