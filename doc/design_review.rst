@@ -5,8 +5,8 @@ Gallinule-LSU design review
 The plan was reviewed before design work, from the requirements and the plan alone, by
 working concrete cases through it. Each finding below came with a failing case, and the
 plan was fixed where a fix is given. DR-13 to DR-17 come from the same review of the
-architecture after those fixes, and DR-18 to DR-21 from a reading of the first full
-layout. Runs are named by the testbench's ``+test`` name. The
+architecture after those fixes, DR-18 to DR-21 from a reading of the first full
+layout, and DR-22 from the same review of the ECO for release 1.1. Runs are named by the testbench's ``+test`` name. The
 fixes are part of *Gallinule-LSU specification* and *Gallinule-LSU interface*.
 
 .. list-table::
@@ -189,3 +189,15 @@ fixes are part of *Gallinule-LSU specification* and *Gallinule-LSU interface*.
      - Read again after DR-18 and DR-19: the worst path now ends at the store queue's hit
        flags with +23.0 ps (full-6), spent in the flush compare, so nothing more changed.
      - runs/hold-1.rst, sign-off slack
+   * - DR-22
+     - The ECO for release 1.1 could disturb what 1.0 closed. Its router could move clock or
+       neighbouring wires, a new cell could push cells aside or lengthen a ``cfg_clk`` read
+       path past setup, and a flow change after 1.0 would make the ECO start from a database
+       that was never signed off.
+     - medium
+     - The new cells take the sites of fill cells and are legalized alone, only the nets
+       that the ECO touched are routed again, and sign-off compares placement, clock tree,
+       pins and outline with 1.0. Each cell adds one gate on a ``cfg_clk`` path of 2,222 ps.
+       The rebuilt 1.0 DEF must match the released one's digest before the ECO starts.
+     - sign-off of both layouts (frozen, equiv, slack), scan shift on the ECO netlist,
+       ``make check-eco-start``, runs/eco-1.rst
