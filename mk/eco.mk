@@ -82,3 +82,24 @@ check-eco-start:
 	@built=$$(sha256sum $(FINAL_DEF) | cut -c1-64); released=$$(cut -c1-64 $(ECO_START_DIGEST)); \
 	  if test "$$built" = "$$released"; then echo "check-eco-start: PASS, $(FINAL_DEF) is the released layout"; \
 	  else echo "check-eco-start: FAIL, $(FINAL_DEF) ($$built) is not the released layout ($$released)"; exit 1; fi
+
+# SLACK AT THE CHANGED REGISTERS
+# Setup and hold slack at the data pins of the registers that the ECO changed, on the released and the ECO
+# layout, at both corners, each in a session of its own.
+ECO_SLACK_DIR = $(ECO_DIR)/slack
+
+.PHONY: eco-slack
+
+eco-slack: $(ECO_DIR)/changes.txt
+	@mkdir -p $(ECO_SLACK_DIR)
+	@status=0; for layout in base eco; do for corner in slow fast; do \
+	  results=$(FLOW_BUILD)/results/asap7/$(TOP)/$$layout; \
+	  libs="$(call corner_libs,slow)"; test $$corner = fast && libs="$(call corner_libs,fast)"; \
+	  CORNER=$$corner DEF_FILE=$$results/6_final.def SPEF_FILE=$$results/6_final_$$corner.spef \
+	  SDC_FILE=$(abspath $(FUNC_SDC)) TECH_LEF="$(call flow_variable,TECH_LEF)" \
+	  CELL_LEFS="$(call flow_variable,SC_LEF) $(call flow_variable,ADDITIONAL_LEFS)" LIB_FILES="$$libs" \
+	  REGISTERS="$$(cat $(ECO_DIR)/changes.txt)" \
+	    $(ROUTER) -exit -no_splash -threads 2 $(abspath scripts/endpoint_slack.tcl) \
+	    > $(ECO_SLACK_DIR)/$${layout}_$$corner.log 2>&1 || { tail -3 $(ECO_SLACK_DIR)/$${layout}_$$corner.log; status=1; }; \
+	  grep '^ENDPOINT' $(ECO_SLACK_DIR)/$${layout}_$$corner.log | sed "s/^ENDPOINT/$$layout/" || status=1; \
+	done; done; exit $$status
