@@ -103,3 +103,13 @@ eco-slack: $(ECO_DIR)/changes.txt
 	    > $(ECO_SLACK_DIR)/$${layout}_$$corner.log 2>&1 || { tail -3 $(ECO_SLACK_DIR)/$${layout}_$$corner.log; status=1; }; \
 	  grep '^ENDPOINT' $(ECO_SLACK_DIR)/$${layout}_$$corner.log | sed "s/^ENDPOINT/$$layout/" || status=1; \
 	done; done; exit $$status
+
+# PICTURE OF THE ECO LAYOUT
+.PHONY: eco-picture
+
+eco-picture: $(ECO_RESULTS)/6_final.gds
+	DEF_FILE=$(ECO_RESULTS)/6_final.def PICTURE_FILE=$(FLOW_BUILD)/lsu_eco_route.png HIDDEN_LAYERS="M1 V1 M8 V8" \
+	CELL_LEFS="$(call flow_variable,SC_LEF) $(call flow_variable,ADDITIONAL_LEFS)" \
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash -threads $(FLOW_THREADS) $(abspath flow/picture.tcl) \
+	  > $(FLOW_BUILD)/eco_picture.log 2>&1
+	convert $(FLOW_BUILD)/lsu_eco_route.png -resize 480x -colors 64 $(FLOW_BUILD)/lsu_eco_route_small.png
