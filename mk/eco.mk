@@ -68,7 +68,7 @@ ECO_LAYOUT_RUN ?= eco-1
 eco-views: $(ECO_RESULTS)/6_final.gds
 	$(MAKE) --no-print-directory views VIEWS_RESULTS=$(ECO_RESULTS) VIEWS_DIR=$(FLOW_BUILD)/views_eco \
 	  VIEWS_WORK=$(FLOW_BUILD)/views_eco_work LAYOUT_RUN=$(ECO_LAYOUT_RUN) \
-	  LAYOUT_ECO="eco/id_revision.tcl on the routed database of run $(LAYOUT_RUN), layout revision $(call id_value,$(ECO_SOURCE)/rtl/lsu_config.sv)"
+	  LAYOUT_ECO="eco/id_revision.tcl on the routed database of run $(LAYOUT_RUN), ID register 0x$(call id_value,$(ECO_SOURCE)/rtl/lsu_config.sv)"
 
 # START OF THE ECO
 # The ECO edits the released database, so the rebuilt 1.0 layout must be exactly the one that was
