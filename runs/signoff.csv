@@ -17,3 +17,21 @@ lsu,setup_slack_ns,0.02403
 lsu,synth_cells,47978
 lsu,timed_endpoints,48520
 lsu,wire_length_um,871258
+lsu_eco,bench_cycles,5630
+lsu_eco,bench_load_to_use_cycles,8
+lsu_eco,bench_loads_per_cycle,2
+lsu_eco,bench_offset_loads_per_cycle,1.6
+lsu_eco,bench_stream_from_ns,1703.2
+lsu_eco,bench_stream_to_ns,3936.3
+lsu_eco,cell_area_um2,8829.02
+lsu_eco,core_area_um2,53857.4
+lsu_eco,die_area_um2,55922.6
+lsu_eco,excepted_endpoints,0
+lsu_eco,exceptions,2
+lsu_eco,hold_slack_ns,0.008009
+lsu_eco,period_ns,1.111
+lsu_eco,power_mw,159.729
+lsu_eco,setup_slack_ns,0.02403
+lsu_eco,synth_cells,46790
+lsu_eco,timed_endpoints,48520
+lsu_eco,wire_length_um,871264
