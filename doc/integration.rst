@@ -9,11 +9,19 @@ on the south. These notes say what the parent must provide and what it can rely 
 port-level behaviour is specified in *Gallinule-LSU interface*.
 
 The block is 193.752 um wide and 288.63 um tall. The layout figures below come from the
-routed layout of run full-7 and the views that ``make views`` built from it, and the
-sign-off figures from record signoff-4, the whole sign-off run with ``--record`` on that
-layout, which passed. ``make signoff`` rebuilt full-7 exactly (the same placed DEF and
-routed netlist) from a clean checkout, and the views handed over come from the rebuild of
-the release run release-1, whose manifest names the layout full-7.
+routed layout of run full-7 (release 1.0) and the views that ``make views`` built from it,
+and the sign-off figures from record signoff-4, the whole sign-off run with ``--record`` on
+that layout, which passed. ``make signoff`` rebuilt full-7 exactly (the same placed DEF and
+routed netlist) from a clean checkout.
+
+Release 1.1 is full-7 with one functional ECO, which sets the revision byte of the ID
+register (*Gallinule-LSU interface*, section Register map) and changes nothing else. Its
+sign-off compares it with full-7 and found the ports, pin shapes, pin order, outline,
+placement and clock tree unchanged, with two cells added in the sites of fill cells and
+seven nets routed again (run signoff-5). Every figure of these notes therefore holds for
+1.1 as well, and the own checks of signoff-5 gave the same insertion delays on both
+layouts. The views handed over for 1.1 come from ``make eco-views``, and their manifest
+names the ECO and its layout run, eco-1.
 
 Run full-7 places the pins in the order of the table below. The floorplan check found every
 port at its place in that order, and ``make views`` checked that the abstract lists the pins
@@ -440,7 +448,9 @@ Hand-off views
 ``make views`` builds every view from the routed layout in one command, in a session of
 its own for each corner, and fails if any step fails. It writes them to
 ``build/flow/views`` with a ``MANIFEST`` that lists each file with its corner, the layout
-run, the commit of the checkout and a checksum.
+run, the commit of the checkout and a checksum. ``make eco-views`` builds the same views
+of the release 1.1 layout into ``build/flow/views_eco``, and its manifest also names the
+ECO.
 
 .. list-table::
    :header-rows: 1
