@@ -199,5 +199,5 @@ fixes are part of *Gallinule-LSU specification* and *Gallinule-LSU interface*.
        that the ECO touched are routed again, and sign-off compares placement, clock tree,
        pins and outline with 1.0. Each cell adds one gate on a ``cfg_clk`` path of 2,222 ps.
        The rebuilt 1.0 DEF must match the released one's digest before the ECO starts.
-     - sign-off of both layouts (frozen, equiv, slack), scan shift on the ECO netlist,
-       ``make check-eco-start``, runs/eco-1.rst
+     - signoff-5: sign-off of both layouts (frozen, equiv, slack), scan shift on the ECO
+       netlist, ``make check-eco-start`` on the rebuilt 1.0 layout; runs/eco-1.rst
