@@ -190,4 +190,5 @@ Not checked
   known. The check runs on the synthesized netlists, as for 1.0.
 * The endpoint slacks above come from our own timing session, not from sign-off, which
   reports the worst path of each group only.
-* The DRC deck ran on sampled windows (runs/drc-1.rst).
+* The DRC deck ran on sampled windows (runs/drc-1.rst). It checked the window of the two
+  new cells (seed 6) but never window (2, 1), which four of the seven rerouted nets cross.

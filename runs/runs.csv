@@ -37,3 +37,4 @@ signoff-4,synthesis of the frozen RTL with the frozen outline,whole sign-off of 
 release-1,synthesis of the frozen RTL with the frozen outline,whole sign-off of full-7 with --release,24.0,0.0,8.0,7,0,29683,55,release-1.rst
 eco-1,patched RTL (ID revision 2) as an ECO on the routed full-7 database,ECO and final,22.8,0.0,8.1,not run,0,29683,55,eco-1.rst
 signoff-5,frozen RTL for full-7 and its patched copy for eco-1,whole sign-off of full-7 and eco-1 with --record,24.0,0.0,8.0,7,0,29683,55,signoff-5.rst
+release-2,frozen RTL for full-7 and its patched copy for eco-1,whole sign-off of full-7 and eco-1 with --release,24.0,0.0,8.0,7,0,29683,55,release-2.rst
