@@ -8,8 +8,11 @@ FLOW_THREADS  ?= 8
 SYNTH_NETLIST ?= build/synth/lsu.v
 FLOW_SDC      ?= constraints/lsu_func.sdc
 FLOW_BUILD    ?= $(abspath build/flow)
-FLOW_RESULTS   = $(FLOW_BUILD)/results/asap7/lsu/base
-FLOW_REPORTS   = $(FLOW_BUILD)/reports/asap7/lsu/base
+# A layout variant (base for release 1.0) has its own results, reports, logs, settings and work folder.
+FLOW_VARIANT  ?= base
+FLOW_RESULTS   = $(FLOW_BUILD)/results/asap7/lsu/$(FLOW_VARIANT)
+FLOW_REPORTS   = $(FLOW_BUILD)/reports/asap7/lsu/$(FLOW_VARIANT)
+FLOW_WORK      = $(FLOW_BUILD)$(if $(filter-out base,$(FLOW_VARIANT)),/work_$(FLOW_VARIANT))
 FLOW_CONFIG   ?= $(abspath flow/config.mk)
 LAYOUT_DONT_USE_CELLS := $(shell sed -n '/^export LAYOUT_DONT_USE_CELLS/,/[^\\]$$/p' $(FLOW_CONFIG) | \
 	sed 's/^export LAYOUT_DONT_USE_CELLS *= *//; s/\\$$//' | tr -s ' \n' ' ')
@@ -19,7 +22,7 @@ PLACED_DEF     = $(FLOW_RESULTS)/3_place.def
 PLACED_NETLIST = $(FLOW_RESULTS)/3_place.v
 
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_BUILD) FLOW_VARIANT=base \
+	DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_BUILD) FLOW_VARIANT=$(FLOW_VARIANT) \
 	OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(FLOW_THREADS) \
 	SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST)) SDC_FILE=$(abspath $(FLOW_SDC)) \
 	DONT_USE_CELLS='$(LAYOUT_DONT_USE_CELLS)' \
@@ -34,7 +37,7 @@ FLOW_STAGES = 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorp
 # STAGE SETTINGS
 # flow/config.mk is ordered by stage. Each stage restarts when its own part of it, or one of its own
 # scripts, changes, and every later stage follows.
-FLOW_SETTINGS = $(FLOW_BUILD)/settings
+FLOW_SETTINGS = $(FLOW_BUILD)/settings$(if $(filter-out base,$(FLOW_VARIANT)),_$(FLOW_VARIANT))
 PLACE_SCRIPTS = $(addprefix flow/,floorplan.tcl macros.tcl pins.tcl pdn.tcl scan_swap.tcl scan_stitch.tcl regions.tcl post_place.tcl)
 CTS_SCRIPTS   = $(addprefix flow/,clock_tree_pre.tcl clock_tree_post.tcl timing_excerpt.tcl)
 GRT_SCRIPTS   = $(addprefix flow/,global_route_pre.tcl global_route_post.tcl timing_excerpt.tcl)
@@ -56,13 +59,13 @@ $(FLOW_SETTINGS)/%.mk: flow-settings
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # The stock flow is told that its own synthesis results are current (-o), so a new netlist, new
-# constraints or new placement settings start the flow afresh here. Only the base variant is cleared,
+# constraints or new placement settings start the flow afresh here. Only this variant is cleared,
 # so results kept beside it in other variant folders stay.
 flow-netlist: $(FLOW_RESULTS)/1_2_yosys.v
 
 $(FLOW_RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST) $(FLOW_SDC) $(FLOW_SETTINGS)/place.mk $(PLACE_SCRIPTS)
-	rm -rf $(FLOW_RESULTS) $(FLOW_REPORTS) $(FLOW_BUILD)/logs/asap7/lsu/base $(FLOW_BUILD)/objects/asap7/lsu/base
-	mkdir -p $(FLOW_RESULTS)
+	rm -rf $(FLOW_RESULTS) $(FLOW_REPORTS) $(FLOW_BUILD)/logs/asap7/lsu/$(FLOW_VARIANT) $(FLOW_BUILD)/objects/asap7/lsu/$(FLOW_VARIANT)
+	mkdir -p $(FLOW_RESULTS) $(FLOW_WORK)
 	cp $(FLOW_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc
 	cp $(SYNTH_NETLIST) $@
 
@@ -73,7 +76,7 @@ place: flow-netlist
 	$(ORFS) place
 	$(MAKE) --no-print-directory place-defs
 	ODB_FILE=$(FLOW_RESULTS)/3_place.odb DEF_FILE=$(PLACED_DEF) NETLIST_FILE=$(PLACED_NETLIST) \
-	  $(LAYPNR) -exit -no_splash $(abspath flow/write_def.tcl) > $(FLOW_BUILD)/3_place.def.log 2>&1
+	  $(LAYPNR) -exit -no_splash $(abspath flow/write_def.tcl) > $(FLOW_WORK)/3_place.def.log 2>&1
 
 $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/1_2_yosys.v
 	$(MAKE) --no-print-directory place
@@ -81,7 +84,7 @@ $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/1_2_yosys.v
 # CLOCK TREE, ROUTING AND FINISH
 # Each stage writes its database and a DEF of it, and a timing excerpt in the flow's reports.
 write_stage_def = ODB_FILE=$(FLOW_RESULTS)/$(1).odb DEF_FILE=$(FLOW_RESULTS)/$(1).def \
-	$(LAYPNR) -exit -no_splash $(abspath flow/write_def.tcl) > $(FLOW_BUILD)/$(1).def.log 2>&1
+	$(LAYPNR) -exit -no_splash $(abspath flow/write_def.tcl) > $(FLOW_WORK)/$(1).def.log 2>&1
 
 cts: $(FLOW_RESULTS)/4_cts.odb
 
@@ -108,18 +111,18 @@ $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb $(FLOW_SETTINGS)/final.
 	$(ORFS) do-gds
 
 route-picture: $(FLOW_RESULTS)/6_final.gds
-	DEF_FILE=$(FLOW_RESULTS)/6_final.def PICTURE_FILE=$(FLOW_BUILD)/lsu_route.png HIDDEN_LAYERS="M1 V1 M8 V8" \
+	DEF_FILE=$(FLOW_RESULTS)/6_final.def PICTURE_FILE=$(FLOW_WORK)/lsu_route.png HIDDEN_LAYERS="M1 V1 M8 V8" \
 	CELL_LEFS="$(call flow_variable,SC_LEF) $(call flow_variable,ADDITIONAL_LEFS)" \
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash -threads $(FLOW_THREADS) $(abspath flow/picture.tcl) \
-	  > $(FLOW_BUILD)/route_picture.log 2>&1
-	convert $(FLOW_BUILD)/lsu_route.png -resize 480x -colors 64 $(FLOW_BUILD)/lsu_route_small.png
+	  > $(FLOW_WORK)/route_picture.log 2>&1
+	convert $(FLOW_WORK)/lsu_route.png -resize 480x -colors 64 $(FLOW_WORK)/lsu_route_small.png
 
 # The flow's databases are laypnr's own: a DEF of each stage serves OpenROAD and sign-off.
 place-defs:
 	for stage in $(FLOW_STAGES); do \
 	  test -f $(FLOW_RESULTS)/$$stage.odb || continue; \
 	  ODB_FILE=$(FLOW_RESULTS)/$$stage.odb DEF_FILE=$(FLOW_RESULTS)/$$stage.def \
-	    $(LAYPNR) -exit -no_splash $(abspath flow/write_def.tcl) > $(FLOW_BUILD)/$$stage.def.log 2>&1 || exit 1; \
+	    $(LAYPNR) -exit -no_splash $(abspath flow/write_def.tcl) > $(FLOW_WORK)/$$stage.def.log 2>&1 || exit 1; \
 	done
 
 flow_variable = $(shell $(ORFS) print-$(1) 2>/dev/null | sed -n 's/^$(1): //p')
@@ -127,29 +130,29 @@ flow_variable = $(shell $(ORFS) print-$(1) 2>/dev/null | sed -n 's/^$(1): //p')
 place-report:
 	ODB_FILE=$(FLOW_RESULTS)/3_place.odb SDC_FILE=$(FLOW_RESULTS)/3_place.sdc \
 	SLOW_LIB_FILES="$(call flow_variable,SLOW_LIB_FILES)" \
-	REPORT_FILE=$(FLOW_BUILD)/place_timing.rpt ENDPOINT_FILE=$(FLOW_BUILD)/place_endpoints.txt \
-	  $(LAYPNR) -exit -no_splash -threads $(FLOW_THREADS) $(abspath flow/report_place.tcl) > $(FLOW_BUILD)/place_report.log 2>&1
+	REPORT_FILE=$(FLOW_WORK)/place_timing.rpt ENDPOINT_FILE=$(FLOW_WORK)/place_endpoints.txt \
+	  $(LAYPNR) -exit -no_splash -threads $(FLOW_THREADS) $(abspath flow/report_place.tcl) > $(FLOW_WORK)/place_report.log 2>&1
 
 place-congestion:
-	ODB_FILE=$(FLOW_RESULTS)/3_place.odb CONGESTION_FILE=$(FLOW_BUILD)/place_congestion.rpt \
+	ODB_FILE=$(FLOW_RESULTS)/3_place.odb CONGESTION_FILE=$(FLOW_WORK)/place_congestion.rpt \
 	MIN_ROUTING_LAYER=$(call flow_variable,MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(call flow_variable,MAX_ROUTING_LAYER) \
 	MIN_CLK_ROUTING_LAYER=$(call flow_variable,MIN_CLK_ROUTING_LAYER) \
-	  $(LAYPNR) -exit -no_splash -threads $(FLOW_THREADS) $(abspath flow/report_congestion.tcl) > $(FLOW_BUILD)/place_congestion.log 2>&1
+	  $(LAYPNR) -exit -no_splash -threads $(FLOW_THREADS) $(abspath flow/report_congestion.tcl) > $(FLOW_WORK)/place_congestion.log 2>&1
 
 place-picture:
-	DEF_FILE=$(PLACED_DEF) PICTURE_FILE=$(FLOW_BUILD)/lsu_place.png \
+	DEF_FILE=$(PLACED_DEF) PICTURE_FILE=$(FLOW_WORK)/lsu_place.png \
 	CELL_LEFS="$(call flow_variable,SC_LEF) $(call flow_variable,ADDITIONAL_LEFS)" \
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash -threads $(FLOW_THREADS) $(abspath flow/picture.tcl) \
-	  > $(FLOW_BUILD)/picture.log 2>&1
-	convert $(FLOW_BUILD)/lsu_place.png -resize 480x -colors 32 $(FLOW_BUILD)/lsu_place_small.png
+	  > $(FLOW_WORK)/picture.log 2>&1
+	convert $(FLOW_WORK)/lsu_place.png -resize 480x -colors 32 $(FLOW_WORK)/lsu_place_small.png
 
 check-floorplan:
 	CONFIG=$(FLOW_CONFIG) DEF_FILE=$(or $(CHECK_DEF),$(PLACED_DEF)) SDC_FILE=$(abspath $(FLOW_SDC)) \
 	TECH_LEF="$(call flow_variable,TECH_LEF)" CELL_LEFS="$(call flow_variable,SC_LEF) $(call flow_variable,ADDITIONAL_LEFS)" \
 	LIB_FILES="$(call flow_variable,SLOW_LIB_FILES)" \
 	  $(ROUTER) -exit -no_splash -threads $(FLOW_THREADS) $(abspath scripts/check_floorplan.tcl) \
-	  > $(FLOW_BUILD)/check_floorplan.log 2>&1; status=$$?; \
-	  grep -E '^(PASS|FAIL|check_floorplan|Error)' $(FLOW_BUILD)/check_floorplan.log; exit $$status
+	  > $(FLOW_WORK)/check_floorplan.log 2>&1; status=$$?; \
+	  grep -E '^(PASS|FAIL|check_floorplan|Error)' $(FLOW_WORK)/check_floorplan.log; exit $$status
 
 flow-clean:
 	rm -rf $(FLOW_BUILD)
