@@ -1,3 +1,7 @@
+# SHARED BY THE CONFIGURATIONS OF EVERY RELEASE
+# Macros, scan, unread inputs, constant outputs and the lockup latch are the same in every release. The
+# modes are each configuration's own, since the grade's functional constraints differ.
+
 # MACROS
 [[macro]]
 name = "fakeram_256x64"
@@ -6,15 +10,6 @@ model = ["tb/models/fakeram_256x64.sv"]
 [[macro]]
 name = "fakeram7_64x256"
 model = ["tb/models/fakeram7_64x256.sv"]
-
-# MODES
-[[mode]]
-name = "func"
-sdc = ["constraints/lsu_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/lsu_shift.sdc"]
 
 # SCAN
 [[inserted]]

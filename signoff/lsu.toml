@@ -6,3 +6,12 @@ synth = "build/synth/lsu.v"
 def = "build/flow/results/asap7/lsu/base/6_final.def"
 gds = "build/flow/results/asap7/lsu/base/6_final.gds"
 
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/lsu_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/lsu_shift.sdc"]
+

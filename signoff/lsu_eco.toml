@@ -6,6 +6,15 @@ synth = "build/eco/synth/lsu.v"
 def = "build/flow/results/asap7/lsu/eco/6_final.def"
 gds = "build/flow/results/asap7/lsu/eco/6_final.gds"
 
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/lsu_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/lsu_shift.sdc"]
+
 # THE ECO ON THE RELEASED LAYOUT
 # The new cells take the sites of fill cells (filler and decap), which are removed where they go. The
 # comparison counts no fill cell, so cells_removed and placement need no exception for them.

@@ -1,0 +1,28 @@
+# 975 MHZ SPEED GRADE (RELEASE 1.2)
+# The grade's own limits only: its period differs from release 1.0's, and included limits cannot be
+# loosened, so the 900 MHz limits are not included. What every release shares comes from the common file.
+include = ["signoff/lsu_975.limits.toml", "signoff/lsu.common.toml"]
+design = "build/g975/design.json"
+
+[files]
+synth = "build/g975/synth/lsu.v"
+def = "build/flow/results/asap7/lsu/g975/6_final.def"
+gds = "build/flow/results/asap7/lsu/g975/6_final.gds"
+
+# MODES
+# Scan shift is the same 100 MHz mode as in release 1.0.
+[[mode]]
+name = "func"
+sdc = ["constraints/lsu_975_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/lsu_shift.sdc"]
+
+# THE SLOT OF RELEASE 1.0
+# The grade drops into the slot of the 900 MHz part in the core's floorplan, so its ports, their pins and
+# pin order, and the outline must equal release 1.0's routed layout. Placement, routing and the clock tree
+# are the grade's own.
+[frozen]
+start = "build/flow/results/asap7/lsu/base/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
