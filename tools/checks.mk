@@ -28,7 +28,7 @@ xprop-netlist:
 	@test -f $(XPROP_NETLIST) || { echo "xprop-netlist: no netlist $(XPROP_NETLIST)"; exit 1; }
 	@echo "four-state reset check of $(XPROP_NETLIST) in $(XPROP_DIR)"
 	@$(POPPY) sim -nospecify --timescale 1ns/1ps --threads $(CHECKS_THREADS) --top xprop_tb --seed 1 \
-	  $(CELL_MODELS) $(wildcard tb/models/fakeram*.sv) $(XPROP_NETLIST) scripts/xprop/xprop_tb.sv \
-	  > $(XPROP_DIR)/xprop_netlist.log 2>&1; status=$$?; \
-	  grep -E 'xprop:|XPROP|rror' $(XPROP_DIR)/xprop_netlist.log | head -40; \
-	  test $$status -eq 0 && grep -q '^XPROP PASS' $(XPROP_DIR)/xprop_netlist.log
+	  $(CELL_MODELS) $(wildcard tb/models/fakeram*.sv) $(XPROP_NETLIST) scripts/xprop/xprop_tb.sv $(XPROP_ARGS) \
+	  > $(XPROP_DIR)/$(XPROP_LOG) 2>&1; status=$$?; \
+	  grep -E 'xprop:|XPROP|rror' $(XPROP_DIR)/$(XPROP_LOG) | head -40; \
+	  test $$status -eq 0 && grep -q '^XPROP PASS' $(XPROP_DIR)/$(XPROP_LOG)

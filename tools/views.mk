@@ -9,11 +9,12 @@ VIEWS_WORK ?= $(FLOW_BUILD)/views_work
 VIEW_CORNERS = slow fast
 VIEW_MODES = func shift
 VIEW_LEFS = $(call flow_variable,TECH_LEF) $(call flow_variable,SC_LEF) $(call flow_variable,ADDITIONAL_LEFS)
-mode_sdc = $(abspath constraints/lsu_$(1).sdc)
+mode_sdc = $(abspath $(if $(filter shift,$(1)),$(SHIFT_SDC),$(FUNC_SDC)))
 
 # The run that made the layout, and the ECO that changed it, for the manifest: make views LAYOUT_RUN=full-8
 LAYOUT_RUN ?= full-7
 LAYOUT_ECO ?=
+LAYOUT_GRADE ?=
 
 # SDC CHECK
 # One session reads the mode's constraints, which count from the tree, and one the hand-off copy, on the
@@ -54,8 +55,9 @@ views: $(VIEWS_RESULTS)/6_final.gds
 	    work=$(VIEWS_WORK)/$${mode}_$$corner; \
 	    handoff=$(VIEWS_DIR)/lsu_$${mode}_$$corner.sdc; \
 	    echo "views: $$mode constraints at the $$corner corner"; \
+	    source_sdc=$(call mode_sdc,func); test $$mode = shift && source_sdc=$(call mode_sdc,shift); \
 	    MODE=$$mode LAYOUT="run $(LAYOUT_RUN)" HANDOFF_SDC=$$handoff \
-	      $(call sdc_table,$(abspath constraints)/lsu_$$mode.sdc,$$corner,$${work}_source,handoff_sdc); \
+	      $(call sdc_table,$$source_sdc,$$corner,$${work}_source,handoff_sdc); \
 	    $(call sdc_table,$$handoff,$$corner,$${work}_handoff,sdc_port_table); \
 	    $(call sdc_compare,$$handoff,$${work}_source,$${work}_handoff) > $${work}_check.txt; status=$$?; \
 	    cat $${work}_check.txt; test $$status -eq 0 || exit 1; \
@@ -81,6 +83,6 @@ views: $(VIEWS_RESULTS)/6_final.gds
 	done
 	cp $(VIEWS_RESULTS)/6_final.gds $(VIEWS_DIR)/lsu.gds
 	cp $(VIEWS_RESULTS)/6_final.v $(VIEWS_DIR)/lsu.v
-	LAYOUT_RUN=$(LAYOUT_RUN) LAYOUT_ECO="$(LAYOUT_ECO)" LAYOUT_DIR=$(VIEWS_RESULTS) COMMIT="$$(git describe --always)" \
+	LAYOUT_RUN=$(LAYOUT_RUN) LAYOUT_ECO="$(LAYOUT_ECO)" LAYOUT_GRADE="$(LAYOUT_GRADE)" LAYOUT_DIR=$(VIEWS_RESULTS) COMMIT="$$(git describe --always)" \
 	COMMIT_ID="$$(git rev-parse HEAD)" python3 scripts/views_manifest.py $(VIEWS_DIR)
 	ls -l $(VIEWS_DIR)
