@@ -36,12 +36,54 @@ proc nets_above_leaves {root} {
 # stands in for a leaf buffer and the SRAM is clocked at the registers' insertion.
 set dbu [$block getDefUnits]
 set sram_buffer $::env(SRAM_CLOCK_BUFFER)
+
+# With SRAM_CLOCK_LEAD set (in ps), a net qualifies only if its driver's clock arrives at least that long
+# before the registers' mean arrival, the time that the SRAM's own buffer and its wires take, so that an
+# SRAM far from the tree is not hung on a deep net and clocked late. Without it, every net qualifies.
+set sram_clock_lead [expr {[info exists ::env(SRAM_CLOCK_LEAD)] && $::env(SRAM_CLOCK_LEAD) ne "" ? $::env(SRAM_CLOCK_LEAD) : ""}]
+proc register_mean_arrival {block} {
+  set arrival_sum 0.0
+  set arrival_count 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} continue
+    set arrival [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+    if {$arrival eq ""} continue
+    set arrival_sum [expr {$arrival_sum + $arrival}]
+    incr arrival_count
+  }
+  set mean [expr {$arrival_sum / $arrival_count}]
+  puts [format "clock_tree_post: registers' mean clock arrival %.1f ps over %d registers" $mean $arrival_count]
+  return $mean
+}
+if {$sram_clock_lead ne ""} {
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  set register_mean [register_mean_arrival $block]
+}
+proc net_arrival {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] == "OUTPUT"} {
+      return [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+    }
+  }
+  return ""
+}
+
 foreach entry $::sram_clock_pins {
   lassign $entry inst_name net_name
   set inst [$block findInst $inst_name]
   set clock_pin [$inst findITerm clk]
   set candidates [nets_above_leaves [$block findNet $net_name]]
   if {[llength $candidates] == 0} { error "clock_tree_post: no register tree under $net_name for $inst_name" }
+  if {$sram_clock_lead ne ""} {
+    set early {}
+    foreach net $candidates {
+      set arrival [net_arrival $net]
+      if {$arrival ne "" && $arrival <= $register_mean - $sram_clock_lead} { lappend early $net }
+    }
+    if {[llength $early] == 0} { error "clock_tree_post: no net $sram_clock_lead ps ahead of the registers for $inst_name" }
+    set candidates $early
+  }
   lassign [$clock_pin getAvgXY] found pin_x pin_y
   set sram_box [$inst getBBox]
   set buffer_x [expr {$pin_x < ([$sram_box xMin] + [$sram_box xMax]) / 2 ? $pin_x - 2 * $dbu : $pin_x + 2 * $dbu}]
@@ -62,8 +104,9 @@ foreach entry $::sram_clock_pins {
     -location [list [expr {double($buffer_x) / $dbu}] [expr {double($pin_y) / $dbu}]] \
     -buffer_name $buffer_name -net_name ${buffer_name}_net]
   set_dont_touch $buffer
-  puts [format "clock_tree_post: %s clk buffered from %s, %.1f um from its nearest pin" $inst_name \
-    [$best getName] [expr {double($best_distance) / $dbu}]]
+  puts [format "clock_tree_post: %s clk buffered from %s, %.1f um from its nearest pin%s" $inst_name \
+    [$best getName] [expr {double($best_distance) / $dbu}] \
+    [expr {$sram_clock_lead ne "" ? [format ", net clocked at %.1f ps" [net_arrival $best]] : ""}]]
 }
 
 # SCAN ENABLE TREE
@@ -92,25 +135,62 @@ estimate_parasitics -placement
 # from a port gets less than the port's budget. Each gate whose enable still misses the setup margin
 # takes a buffer in front of its clock pin, which moves the gate and its registers later together,
 # and timing is repaired again.
-set late_gates {}
-foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
-    -slack_max $::env(SETUP_SLACK_MARGIN)] {
-  set pin [get_property $path endpoint]
-  if {[get_property $pin lib_pin_name] == "ENA"} { lappend late_gates [get_full_name [get_cells -of_objects $pin]] }
-}
+# GATE_DELAY_ROUNDS (1 if unset) repeats this for gates that still miss, one more buffer each round.
+set gate_delay_rounds [expr {[info exists ::env(GATE_DELAY_ROUNDS)] && $::env(GATE_DELAY_ROUNDS) ne "" ? $::env(GATE_DELAY_ROUNDS) : 1}]
 set index 0
-foreach gate $late_gates {
-  set buffer [insert_buffer -buffer_cell $::env(GATE_DELAY_BUFFER) -load_pins [get_pins $gate/CLK] \
-    -buffer_name gate_delay_$index -net_name gate_delay_net_$index]
-  set_dont_touch $buffer
-  incr index
-}
-puts "clock_tree_post: [llength $late_gates] clock gates delayed"
-if {[llength $late_gates] > 0} {
+for {set round 1} {$round <= $gate_delay_rounds} {incr round} {
+  set late_gates {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+      -slack_max $::env(SETUP_SLACK_MARGIN)] {
+    set pin [get_property $path endpoint]
+    if {[get_property $pin lib_pin_name] == "ENA"} { lappend late_gates [get_full_name [get_cells -of_objects $pin]] }
+  }
+  foreach gate $late_gates {
+    set buffer [insert_buffer -buffer_cell $::env(GATE_DELAY_BUFFER) -load_pins [get_pins $gate/CLK] \
+      -buffer_name gate_delay_$index -net_name gate_delay_net_$index]
+    set_dont_touch $buffer
+    incr index
+  }
+  puts "clock_tree_post: [llength $late_gates] clock gates delayed[expr {$gate_delay_rounds > 1 ? " in round $round" : ""}]"
+  if {[llength $late_gates] == 0} break
   detailed_placement
   estimate_parasitics -placement
   repair_timing_helper
   detailed_placement
+}
+
+# EARLY PORT REGISTERS
+# With PORT_REGISTER_EARLY set (in ps), a register that captures from an input port, misses the setup
+# margin and is clocked more than that ahead of the registers' mean takes a buffer in front of its clock
+# pin, one buffer for such registers on each clock net, so that it captures later, nearer the mean.
+if {[info exists ::env(PORT_REGISTER_EARLY)] && $::env(PORT_REGISTER_EARLY) ne ""} {
+  set mean [register_mean_arrival $block]
+  set early_pins [dict create]
+  foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+      -slack_max $::env(SETUP_SLACK_MARGIN)] {
+    if {![llength [get_ports -quiet [get_full_name [get_property $path startpoint]]]]} continue
+    set cell [get_cells -of_objects [get_property $path endpoint]]
+    if {![regexp {^(SDF|DFF)} [get_property $cell ref_name]]} continue
+    set clock_pin [get_pins [get_full_name $cell]/CLK]
+    if {[get_property $clock_pin arrival_max_rise] > $mean - $::env(PORT_REGISTER_EARLY)} continue
+    dict lappend early_pins [get_full_name [get_nets -of_objects $clock_pin]] [get_full_name $clock_pin]
+  }
+  set index 0
+  set count 0
+  foreach {net pins} $early_pins {
+    set buffer [insert_buffer -buffer_cell $::env(GATE_DELAY_BUFFER) -load_pins [get_pins $pins] \
+      -buffer_name port_register_delay_$index -net_name port_register_delay_net_$index]
+    set_dont_touch $buffer
+    incr index
+    incr count [llength $pins]
+  }
+  puts "clock_tree_post: $count early port registers on $index clock nets delayed"
+  if {$index > 0} {
+    detailed_placement
+    estimate_parasitics -placement
+    repair_timing_helper
+    detailed_placement
+  }
 }
 check_placement -verbose
 estimate_parasitics -placement
