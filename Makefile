@@ -46,8 +46,10 @@ bench:
 early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) -j $(THREADS) --out build/signoff/early
 
-# The routed design, its hand-off views, sign-off and the project's own checks, for the release and for
-# its ECO. Every step runs, and the target fails at the end if any of them failed.
+# The routed layouts of the three releases (1.0, its 1.1 ECO and the 1.2 speed grade), their hand-off
+# views, sign-off of each and the project's own checks on each. The three sign-off runs go side by side,
+# each with SIGNOFF_JOBS jobs and a log of its own, while the own checks run. Every step runs, and the
+# target fails at the end if any of them failed.
 FINAL_DIR = build/flow/results/asap7/$(TOP)/base
 FINAL_DEF = $(FINAL_DIR)/6_final.def
 FINAL_NETLIST = $(FINAL_DIR)/6_final.v
@@ -56,10 +58,12 @@ ECO_FINAL_DIR = build/flow/results/asap7/$(TOP)/eco
 
 # SIGNOFF_FLAGS passes --record or --release to the sign-off runs.
 SIGNOFF_FLAGS ?=
+SIGNOFF_JOBS ?= 5
 
 # own checks on a routed layout: results folder, RTL, checks folder, synthesized netlist
-# The four-state check takes the synthesized netlist, because in the routed one scan_out shows the last flop
-# of a chain, which has no reset, and reads unknown until traffic reaches it.
+# The four-state check takes the synthesized netlist here, because in the routed one scan_out shows the last
+# flop of a chain, which has no reset, and reads unknown until traffic reaches it. The grade's checks
+# (make grade-checks) also run it on the routed netlist, with scan_out reported and not judged.
 define own_checks
 $(MAKE) --no-print-directory check-floorplan CHECK_DEF=$(1)/6_final.def || status=1; \
 $(MAKE) --no-print-directory scan-shift PLACED_NETLIST=$(1)/6_final.v CHECKS_DIR=$(3) || status=1; \
@@ -69,23 +73,42 @@ $(MAKE) --no-print-directory insertion-delay CLOCK_TREE_DEF=$(1)/6_final.def CLO
 $(MAKE) --no-print-directory vt-mix VT_MIX_INPUT=$(1)/6_final.def || status=1;
 endef
 
-signoff: final views eco-final eco-views
+# sign-off in the background: configuration, folder
+define signoff_background
+mkdir -p build/signoff; \
+signoff run $(1) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out build/signoff/$(2) > build/signoff/$(2).log 2>&1 &
+endef
+
+SIGNOFF_NAMES = lsu lsu_eco lsu_975
+
+signoff: final views eco-final eco-views grade-views
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(THREADS) --out build/signoff/full || status=1; \
+	$(call signoff_background,$(SIGNOFF_CONFIG),full) full=$$!; \
+	$(call signoff_background,$(ECO_SIGNOFF_CONFIG),eco) eco=$$!; \
+	$(call signoff_background,$(GRADE_SIGNOFF_CONFIG),g975) grade=$$!; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
 	$(call own_checks,$(FINAL_DIR),$(RTL_FILES),build/checks,$(SYNTH_DIR)/$(TOP).v) \
-	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(THREADS) --out build/signoff/eco || status=1; \
 	$(call own_checks,$(ECO_FINAL_DIR),$(ECO_RTL_FILES),build/checks/eco,$(ECO_SYNTH_DIR)/$(TOP).v) \
+	$(MAKE) --no-print-directory grade-checks || status=1; \
+	wait $$full || status=1; wait $$eco || status=1; wait $$grade || status=1; \
+	for run in full eco g975; do echo "== sign-off $$run"; cat build/signoff/$$run.log; done; \
+	if test "$(SIGNOFF_FLAGS)" = "--record"; then for name in $(SIGNOFF_NAMES); do \
+	  grep -q "^$$name,setup_slack_ns," runs/signoff.csv || { echo "signoff: no record of $$name in runs/signoff.csv"; status=1; }; \
+	done; fi; \
 	exit $$status
 
-# The checks of every landing: the bench with mutants and coverage, the bench on the ECO's patched copy, the
-# flow through placement with its floorplan check, the own simulations, equivalence of the placed netlist
-# and early sign-off. The goals check waits for the whole run, since the die area goal needs the routed
-# layout; here the workload and latency runs fail by themselves under 1.8 loads per cycle or over 8 cycles.
+# The checks of every landing: the bench with mutants and coverage, the bench on the ECO's patched copy,
+# the grade's derived bench with its check (which must also fail on changed copies), the flow through
+# placement with its floorplan check, the own simulations, equivalence of the placed netlist and early
+# sign-off. The goals check waits for the whole run, since the die area goal needs the routed layout; here
+# the workload and latency runs fail by themselves under 1.8 loads per cycle or over 8 cycles. The grade's
+# layout, mutants and coverage are left to make signoff, for time (README, "Continuous integration").
 test:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(THREADS) --out build/signoff/ci-bench
 	$(MAKE) eco-source
 	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench -j $(THREADS) --out build/signoff/ci-eco-bench
+	$(MAKE) grade-source check-grade-bench-faults
+	signoff run $(GRADE_SIGNOFF_CONFIG) --only lock,design,bench -j $(THREADS) --out build/signoff/ci-grade-bench
 	$(MAKE) synth
 	$(MAKE) place FLOW_THREADS=$(THREADS)
 	$(MAKE) check-floorplan FLOW_THREADS=$(THREADS)

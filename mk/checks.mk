@@ -35,6 +35,9 @@ flop_count = $(shell grep -cE '^\s*(SDF|DFF)\w+_ASAP7_75t_\w+\s' $(PLACED_NETLIS
 XPROP_DIR = $(CHECKS_DIR)/xprop
 XPROP_RTL ?= $(RTL_FILES)
 XPROP_NETLIST ?= $(SYNTH_DIR)/$(TOP).v
+# On a routed netlist: XPROP_ARGS=+scan_out_is_data XPROP_LOG=xprop_routed.log
+XPROP_ARGS ?=
+XPROP_LOG ?= xprop_netlist.log
 
 xprop-netlist: $(CELL_MODELS) $(XPROP_NETLIST)
 

@@ -77,3 +77,83 @@ GRADE_TRIAL_FLOW = $(MAKE) --no-print-directory FLOW_VARIANT=trial975 FLOW_SDC=$
 grade-trial-place: $(GRADE_TRIAL_SYNTH_DIR)/$(TOP).v
 	$(GRADE_TRIAL_FLOW) place
 	$(GRADE_TRIAL_FLOW) place-report
+
+# SLACK BY GROUP AND UNIT
+# make slack-groups GROUPS_VARIANT=trial975 GROUPS_STAGE=3_place [GROUPS_SDC=...]
+# One session a corner: failing setup endpoints at the slow corner, failing hold endpoints at the fast one.
+GROUPS_VARIANT ?= g975
+GROUPS_STAGE ?= 3_place
+GROUPS_SDC ?= $(GRADE_FUNC_SDC)
+GROUPS_RESULTS = $(FLOW_BUILD)/results/asap7/$(TOP)/$(GROUPS_VARIANT)
+GROUPS_DIR = $(FLOW_BUILD)/groups_$(GROUPS_VARIANT)
+
+.PHONY: slack-groups
+
+slack-groups:
+	@mkdir -p $(GROUPS_DIR)
+	@status=0; for corner in slow fast; do \
+	  spef=; case $(GROUPS_STAGE) in 6_final) spef=$(GROUPS_RESULTS)/6_final_$$corner.spef;; esac; \
+	  libs='$(call corner_libs,slow)'; test $$corner = fast && libs='$(call corner_libs,fast)'; \
+	  ODB_FILE=$(GROUPS_RESULTS)/$(GROUPS_STAGE).odb SDC_FILE=$(abspath $(GROUPS_SDC)) CORNER=$$corner SPEF_FILE=$$spef \
+	  LIB_FILES="$$libs" REPORT_FILE=$(GROUPS_DIR)/$(GROUPS_STAGE)_$$corner.rpt \
+	    $(ROUTER) -exit -no_splash -threads $(FLOW_THREADS) $(abspath scripts/slack_groups.tcl) \
+	    > $(GROUPS_DIR)/$(GROUPS_STAGE)_$$corner.log 2>&1 || { tail -5 $(GROUPS_DIR)/$(GROUPS_STAGE)_$$corner.log; status=1; }; \
+	done; exit $$status
+
+# LAYOUT OF THE GRADE
+GRADE_FLOW_CONFIG = $(abspath flow/config_975.mk)
+GRADE_FLOW = $(MAKE) --no-print-directory FLOW_VARIANT=g975 FLOW_CONFIG=$(GRADE_FLOW_CONFIG) FLOW_SDC=$(GRADE_FUNC_SDC) \
+	SYNTH_NETLIST=$(GRADE_SYNTH_DIR)/$(TOP).v
+
+.PHONY: grade-place grade-cts grade-grt grade-route grade-final
+
+grade-place: $(GRADE_SYNTH_DIR)/$(TOP).v
+	$(GRADE_FLOW) place
+	$(GRADE_FLOW) place-report
+grade-cts grade-grt grade-route grade-final: $(GRADE_SYNTH_DIR)/$(TOP).v
+	$(GRADE_FLOW) $(subst grade-,,$@)
+
+# HAND-OFF VIEWS OF THE GRADE
+# The views of release 1.0, from the grade's layout and constraints, in a folder of their own. The
+# abstract must have 1.0's pins: the same names, order, layers and places.
+GRADE_RESULTS = $(FLOW_BUILD)/results/asap7/$(TOP)/g975
+GRADE_VIEWS = $(FLOW_BUILD)/views_975
+GRADE_LAYOUT_RUN ?= g975-3
+GRADE_ID = $(call id_value,$(GRADE_SOURCE)/rtl/lsu_config.sv)
+
+.PHONY: grade-views check-grade-abstract check-grade-abstract-faults grade-checks
+
+grade-views: grade-final
+	$(GRADE_FLOW) views VIEWS_RESULTS=$(GRADE_RESULTS) VIEWS_DIR=$(GRADE_VIEWS) \
+	  VIEWS_WORK=$(FLOW_BUILD)/views_975_work LAYOUT_RUN=$(GRADE_LAYOUT_RUN) FUNC_SDC=$(GRADE_FUNC_SDC) \
+	  LAYOUT_GRADE="975 MHz speed grade (clk 1.0256 ns, cfg_clk 2.0512 ns), ID register 0x$(GRADE_ID)"
+	$(MAKE) --no-print-directory check-grade-abstract
+
+check-grade-abstract:
+	python3 -B scripts/compare_lef_pins.py $(FLOW_BUILD)/views/lsu.lef $(GRADE_VIEWS)/lsu.lef
+
+# The comparison on a copy of the grade's abstract with one pin moved by one track: it must fail.
+check-grade-abstract-faults:
+	@mkdir -p $(GRADE_DIR)/faults
+	@awk 'moved == 0 && /^ *RECT / { $$3 = sprintf("%.3f", $$3 + 0.048); $$5 = sprintf("%.3f", $$5 + 0.048); moved = 1 } \
+	  { print }' $(GRADE_VIEWS)/lsu.lef > $(GRADE_DIR)/faults/moved_pin.lef
+	@if python3 -B scripts/compare_lef_pins.py $(FLOW_BUILD)/views/lsu.lef $(GRADE_DIR)/faults/moved_pin.lef; then \
+	  echo "check-grade-abstract-faults: a moved pin passed"; exit 1; \
+	else echo "check-grade-abstract-faults: the comparison failed on a moved pin, as it must"; fi
+
+# OWN CHECKS ON THE GRADE'S LAYOUT
+# As for release 1.0, with the grade's constraints and settings, and the four-state check also on the
+# routed netlist, where scan_out is reported but not judged (the last flop of each chain).
+grade-checks:
+	@status=0; \
+	$(GRADE_FLOW) check-floorplan CHECK_DEF=$(GRADE_RESULTS)/3_place.def || status=1; \
+	$(GRADE_FLOW) check-floorplan CHECK_DEF=$(GRADE_RESULTS)/6_final.def || status=1; \
+	$(GRADE_FLOW) scan-shift PLACED_NETLIST=$(GRADE_RESULTS)/6_final.v CHECKS_DIR=build/checks/g975 || status=1; \
+	$(GRADE_FLOW) xprop xprop-netlist XPROP_RTL='$(GRADE_RTL_FILES)' XPROP_NETLIST=$(GRADE_SYNTH_DIR)/$(TOP).v \
+	  CHECKS_DIR=build/checks/g975 || status=1; \
+	$(GRADE_FLOW) xprop-netlist XPROP_NETLIST=$(GRADE_RESULTS)/6_final.v XPROP_ARGS=+scan_out_is_data \
+	  XPROP_LOG=xprop_routed.log CHECKS_DIR=build/checks/g975 || status=1; \
+	$(GRADE_FLOW) insertion-delay CLOCK_TREE_DEF=$(GRADE_RESULTS)/6_final.def CLOCK_TREE_SPEF=$(GRADE_RESULTS)/6_final_slow.spef \
+	  FUNC_SDC=$(GRADE_FUNC_SDC) CHECKS_DIR=build/checks/g975 || status=1; \
+	$(GRADE_FLOW) vt-mix VT_MIX_INPUT=$(GRADE_RESULTS)/6_final.def || status=1; \
+	exit $$status

@@ -74,6 +74,7 @@ def main():
     layout = os.environ["LAYOUT_DIR"]
     run = os.environ["LAYOUT_RUN"]
     eco = os.environ.get("LAYOUT_ECO", "").strip()
+    grade = os.environ.get("LAYOUT_GRADE", "").strip()
     commit = os.environ.get("COMMIT", "")
     commit_id = os.environ.get("COMMIT_ID", "")
     if not commit or not commit_id:
@@ -89,6 +90,8 @@ def main():
         f"Layout: run {run}, {os.path.join(layout, '6_final.odb')} of {stamp(os.path.join(layout, '6_final.odb'))}",
         f"Checkout: {commit} ({commit_id})",
     ]
+    if grade:
+        lines.append(f"Grade: {grade}")
     if eco:
         lines.append(f"ECO: {eco}")
     if changed:

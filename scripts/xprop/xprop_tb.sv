@@ -294,6 +294,7 @@ module xprop_tb;
   // SEQUENCE
   int checked = 0;
   int failures = 0;
+  bit scan_out_is_data;
   bit checking = 1'b0;
   int first_unknown [CONTROLS];
   int last_unknown [CONTROLS];
@@ -327,8 +328,18 @@ module xprop_tb;
     requests_on = 1'b0;
     repeat (DRAIN_CYCLES) @(negedge clk);
 
+    // With +scan_out_is_data (a routed netlist, whose scan_out is the last flop of each chain) scan_out is
+    // reported but not judged: in functional mode scan_en is low and scan_out carries a flop's data, which
+    // no neighbour reads as a control; only in shift mode, after a flush of the chains, is it read.
+    scan_out_is_data = $test$plusargs("scan_out_is_data");
     for (int index = 0; index < CONTROLS; index++) begin
-      if (unknown_cycles[index] > 0) begin
+      if (scan_out_is_data && control_name[index] == "scan_out") begin
+        if (unknown_cycles[index] > 0)
+          $display("xprop: scan_out unknown in %0d of %0d checked cycles, cycles %0d to %0d after the resets fell (reported, not judged: the last flop of each chain, data in functional mode)",
+                   unknown_cycles[index], checked, first_unknown[index], last_unknown[index]);
+        else
+          $display("xprop: scan_out known in every checked cycle (reported, not judged)");
+      end else if (unknown_cycles[index] > 0) begin
         failures++;
         $display("xprop: %s unknown in %0d of %0d checked cycles, cycles %0d to %0d after the resets fell",
                  control_name[index], unknown_cycles[index], checked, first_unknown[index], last_unknown[index]);
