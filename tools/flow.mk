@@ -156,3 +156,20 @@ check-floorplan:
 
 flow-clean:
 	rm -rf $(FLOW_BUILD)
+
+# FINISH OF AN ECO VARIANT
+# Final report, extraction and GDS from the 6_1_fill database and constraints that an ECO script wrote in
+# this variant's results.
+.PHONY: flow-finish-eco
+
+flow-finish-eco:
+	test -f $(FLOW_RESULTS)/6_1_fill.odb && test -f $(FLOW_RESULTS)/6_1_fill.sdc
+	cp $(FLOW_RESULTS)/6_1_fill.sdc $(FLOW_RESULTS)/6_final.sdc
+	$(ORFS) do-6_report
+	$(ORFS) do-gds
+
+# One of the flow's variables for this variant and configuration: make flow-variable VARIABLE=FILL_CELLS
+.PHONY: flow-variable
+
+flow-variable:
+	@echo '$(call flow_variable,$(VARIABLE))'
