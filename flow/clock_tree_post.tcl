@@ -136,14 +136,46 @@ estimate_parasitics -placement
 # takes a buffer in front of its clock pin, which moves the gate and its registers later together,
 # and timing is repaired again.
 # GATE_DELAY_ROUNDS (1 if unset) repeats this for gates that still miss, one more buffer each round.
+# With GATE_DELAY_LATE set (in ps), a gate takes a further buffer only while the latest register below it
+# is clocked less than that after the registers' mean, so that the delay does not push port registers
+# out of the bar on their spread.
 set gate_delay_rounds [expr {[info exists ::env(GATE_DELAY_ROUNDS)] && $::env(GATE_DELAY_ROUNDS) ne "" ? $::env(GATE_DELAY_ROUNDS) : 1}]
+set gate_delay_late [expr {[info exists ::env(GATE_DELAY_LATE)] && $::env(GATE_DELAY_LATE) ne "" ? $::env(GATE_DELAY_LATE) : ""}]
+proc latest_register_below {gate} {
+  set latest 0.0
+  set frontier [list [[[ord::get_db_block] findInst $gate] findITerm GCLK]]
+  while {[llength $frontier] > 0} {
+    set output [lindex $frontier 0]
+    set frontier [lrange $frontier 1 end]
+    set net [$output getNet]
+    if {$net == "NULL"} continue
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] != "INPUT"} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^BUF} $master]} {
+        lappend frontier [$inst findITerm Y]
+      } elseif {[regexp {^(SDF|DFF)} $master]} {
+        set latest [expr {max($latest, [get_property [get_pins [$inst getName]/CLK] arrival_max_rise])}]
+      }
+    }
+  }
+  return $latest
+}
 set index 0
 for {set round 1} {$round <= $gate_delay_rounds} {incr round} {
   set late_gates {}
+  if {$gate_delay_late ne ""} { set mean [register_mean_arrival $block] }
   foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
       -slack_max $::env(SETUP_SLACK_MARGIN)] {
     set pin [get_property $path endpoint]
-    if {[get_property $pin lib_pin_name] == "ENA"} { lappend late_gates [get_full_name [get_cells -of_objects $pin]] }
+    if {[get_property $pin lib_pin_name] != "ENA"} continue
+    set gate [get_full_name [get_cells -of_objects $pin]]
+    if {$gate_delay_late ne "" && [latest_register_below $gate] > $mean + $gate_delay_late} {
+      puts "clock_tree_post: $gate not delayed further, its registers are clocked late already"
+      continue
+    }
+    lappend late_gates $gate
   }
   foreach gate $late_gates {
     set buffer [insert_buffer -buffer_cell $::env(GATE_DELAY_BUFFER) -load_pins [get_pins $gate/CLK] \

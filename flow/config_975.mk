@@ -99,6 +99,11 @@ export SRAM_CLOCK_LEAD         = 15
 # Grade: with one delay buffer, 62 clock gates were still clocked 110 to 130 ps ahead of the registers'
 # mean, and their enables from the completion port and the tag compare missed by up to 50 ps (g975-1).
 export GATE_DELAY_ROUNDS       = 3
+# Grade: after three rounds the result and L2 output registers under delayed gates were clocked up to 55 ps
+# after the registers' mean, and the port registers of clk spread over 85.8 ps at SS against the 80 ps
+# bar (g975-3). A gate takes a further buffer only while its latest register is within 25 ps of the mean
+# (g975-4: spread 62.4 ps).
+export GATE_DELAY_LATE         = 25
 # Grade: the store queue's hit flags, which capture from the completion port, were clocked 51 ps ahead
 # of the registers' mean and missed by up to 11 ps at global route (g975-2). A port register that misses
 # and is clocked more than 20 ps early takes a delay buffer on its clock.
