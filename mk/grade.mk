@@ -102,7 +102,8 @@ slack-groups:
 
 # LAYOUT OF THE GRADE
 GRADE_FLOW_CONFIG = $(abspath flow/config_975.mk)
-GRADE_FLOW = $(MAKE) --no-print-directory FLOW_VARIANT=g975 FLOW_CONFIG=$(GRADE_FLOW_CONFIG) FLOW_SDC=$(GRADE_FUNC_SDC) \
+GRADE_VARIANT ?= g975
+GRADE_FLOW = $(MAKE) --no-print-directory FLOW_VARIANT=$(GRADE_VARIANT) FLOW_CONFIG=$(GRADE_FLOW_CONFIG) FLOW_SDC=$(GRADE_FUNC_SDC) \
 	SYNTH_NETLIST=$(GRADE_SYNTH_DIR)/$(TOP).v
 
 .PHONY: grade-place grade-cts grade-grt grade-route grade-final
@@ -116,17 +117,18 @@ grade-cts grade-grt grade-route grade-final: $(GRADE_SYNTH_DIR)/$(TOP).v
 # HAND-OFF VIEWS OF THE GRADE
 # The views of release 1.0, from the grade's layout and constraints, in a folder of their own. The
 # abstract must have 1.0's pins: the same names, order, layers and places.
-GRADE_RESULTS = $(FLOW_BUILD)/results/asap7/$(TOP)/g975
+GRADE_RESULTS = $(FLOW_BUILD)/results/asap7/$(TOP)/$(GRADE_VARIANT)
 GRADE_VIEWS = $(FLOW_BUILD)/views_975
-GRADE_LAYOUT_RUN ?= g975-3
+GRADE_LAYOUT_RUN ?= g975-4
 GRADE_ID = $(call id_value,$(GRADE_SOURCE)/rtl/lsu_config.sv)
 
 .PHONY: grade-views check-grade-abstract check-grade-abstract-faults grade-checks
 
-grade-views: grade-final
-	$(GRADE_FLOW) views VIEWS_RESULTS=$(GRADE_RESULTS) VIEWS_DIR=$(GRADE_VIEWS) \
+grade-views: grade-eco-final
+	$(GRADE_FLOW) views VIEWS_RESULTS=$(GRADE_ECO_RESULTS) VIEWS_DIR=$(GRADE_VIEWS) \
 	  VIEWS_WORK=$(FLOW_BUILD)/views_975_work LAYOUT_RUN=$(GRADE_LAYOUT_RUN) FUNC_SDC=$(GRADE_FUNC_SDC) \
-	  LAYOUT_GRADE="975 MHz speed grade (clk 1.0256 ns, cfg_clk 2.0512 ns), ID register 0x$(GRADE_ID)"
+	  LAYOUT_GRADE="975 MHz speed grade (clk 1.0256 ns, cfg_clk 2.0512 ns), ID register 0x$(GRADE_ID)" \
+	  LAYOUT_ECO="flow/timing_eco.tcl on the routed database of run $(GRADE_LAYOUT_RUN)"
 	$(MAKE) --no-print-directory check-grade-abstract
 
 check-grade-abstract:
@@ -147,13 +149,61 @@ check-grade-abstract-faults:
 grade-checks:
 	@status=0; \
 	$(GRADE_FLOW) check-floorplan CHECK_DEF=$(GRADE_RESULTS)/3_place.def || status=1; \
-	$(GRADE_FLOW) check-floorplan CHECK_DEF=$(GRADE_RESULTS)/6_final.def || status=1; \
-	$(GRADE_FLOW) scan-shift PLACED_NETLIST=$(GRADE_RESULTS)/6_final.v CHECKS_DIR=build/checks/g975 || status=1; \
+	$(GRADE_FLOW) check-floorplan CHECK_DEF=$(GRADE_ECO_RESULTS)/6_final.def || status=1; \
+	$(GRADE_FLOW) scan-shift PLACED_NETLIST=$(GRADE_ECO_RESULTS)/6_final.v CHECKS_DIR=build/checks/g975 || status=1; \
 	$(GRADE_FLOW) xprop xprop-netlist XPROP_RTL='$(GRADE_RTL_FILES)' XPROP_NETLIST=$(GRADE_SYNTH_DIR)/$(TOP).v \
 	  CHECKS_DIR=build/checks/g975 || status=1; \
-	$(GRADE_FLOW) xprop-netlist XPROP_NETLIST=$(GRADE_RESULTS)/6_final.v XPROP_ARGS=+scan_out_is_data \
+	$(GRADE_FLOW) xprop-netlist XPROP_NETLIST=$(GRADE_ECO_RESULTS)/6_final.v XPROP_ARGS=+scan_out_is_data \
 	  XPROP_LOG=xprop_routed.log CHECKS_DIR=build/checks/g975 || status=1; \
-	$(GRADE_FLOW) insertion-delay CLOCK_TREE_DEF=$(GRADE_RESULTS)/6_final.def CLOCK_TREE_SPEF=$(GRADE_RESULTS)/6_final_slow.spef \
-	  FUNC_SDC=$(GRADE_FUNC_SDC) CHECKS_DIR=build/checks/g975 || status=1; \
-	$(GRADE_FLOW) vt-mix VT_MIX_INPUT=$(GRADE_RESULTS)/6_final.def || status=1; \
+	$(GRADE_FLOW) insertion-delay CLOCK_TREE_DEF=$(GRADE_ECO_RESULTS)/6_final.def \
+	  CLOCK_TREE_SPEF=$(GRADE_ECO_RESULTS)/6_final_slow.spef FUNC_SDC=$(GRADE_FUNC_SDC) CHECKS_DIR=build/checks/g975 || status=1; \
+	$(GRADE_FLOW) vt-mix VT_MIX_INPUT=$(GRADE_ECO_RESULTS)/6_final.def || status=1; \
 	exit $$status
+
+# TIMING ECO ON THE ROUTED GRADE
+# The last setup and hold misses of the routed grade are repaired on its database (flow/timing_eco.tcl),
+# which becomes the start of the finishing stage of a variant of its own, as for the 1.1 ECO.
+GRADE_ECO_VARIANT = $(GRADE_VARIANT)e
+GRADE_ECO_RESULTS = $(FLOW_BUILD)/results/asap7/$(TOP)/$(GRADE_ECO_VARIANT)
+GRADE_ECO_REPORTS = $(FLOW_BUILD)/reports/asap7/$(TOP)/$(GRADE_ECO_VARIANT)
+GRADE_ECO_SETUP_MARGIN ?= 5
+GRADE_ECO_HOLD_MARGIN ?= 8
+# The hit flags of the store queue missed by up to 7.7 ps from the completion port after routing, while
+# every path from them kept over 540 ps (g975-4): they take a delay buffer on their clock.
+GRADE_ECO_SKEW_BUFFER ?= BUFx2_ASAP7_75t_L
+GRADE_ECO_SKEW_KEEP ?= 100
+grade_variable = $(shell $(GRADE_FLOW) flow-variable VARIABLE=$(1))
+
+.PHONY: grade-eco grade-eco-final
+
+grade-eco: grade-final
+	$(MAKE) --no-print-directory $(GRADE_ECO_RESULTS)/6_1_fill.odb
+
+# The ECO starts again when the routed grade or the script changes.
+ifneq ($(FLOW_VARIANT),$(GRADE_ECO_VARIANT))
+$(GRADE_ECO_RESULTS)/6_1_fill.odb: $(GRADE_RESULTS)/6_final.gds flow/timing_eco.tcl
+	rm -rf $(GRADE_ECO_RESULTS) $(GRADE_ECO_REPORTS) $(FLOW_BUILD)/logs/asap7/$(TOP)/$(GRADE_ECO_VARIANT) \
+	  $(FLOW_BUILD)/objects/asap7/$(TOP)/$(GRADE_ECO_VARIANT)
+	mkdir -p $(GRADE_ECO_RESULTS) $(GRADE_ECO_REPORTS)
+	START_DB=$(GRADE_RESULTS)/6_final.odb ECO_DB=$(GRADE_ECO_RESULTS)/eco.odb SDC_FILE=$(abspath $(GRADE_FUNC_SDC)) \
+	SLOW_LIB_FILES="$(call grade_variable,SLOW_LIB_FILES)" FAST_LIB_FILES="$(call grade_variable,FAST_LIB_FILES)" \
+	SLOW_SPEF=$(GRADE_RESULTS)/6_final_slow.spef FAST_SPEF=$(GRADE_RESULTS)/6_final_fast.spef \
+	SETUP_MARGIN=$(GRADE_ECO_SETUP_MARGIN) HOLD_MARGIN=$(GRADE_ECO_HOLD_MARGIN) \
+	USEFUL_SKEW_BUFFER=$(GRADE_ECO_SKEW_BUFFER) USEFUL_SKEW_KEEP=$(GRADE_ECO_SKEW_KEEP) \
+	LAYOUT_SCRIPTS=$(abspath flow) REPORTS_DIR=$(GRADE_ECO_REPORTS) FILL_CELLS="$(call grade_variable,FILL_CELLS)" \
+	MIN_ROUTING_LAYER=$(call grade_variable,MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(call grade_variable,MAX_ROUTING_LAYER) \
+	MIN_CLK_ROUTING_LAYER=$(call grade_variable,MIN_CLK_ROUTING_LAYER) \
+	UPPER_LAYER_ADJUSTMENT=$(call grade_variable,UPPER_LAYER_ADJUSTMENT) \
+	ESCAPE_LAYER_ADJUSTMENT=$(call grade_variable,ESCAPE_LAYER_ADJUSTMENT) \
+	  $(ROUTER) -exit -no_splash -threads $(FLOW_THREADS) $(abspath flow/timing_eco.tcl) > $(FLOW_BUILD)/$(GRADE_ECO_VARIANT).log 2>&1 \
+	  || { tail -20 $(FLOW_BUILD)/$(GRADE_ECO_VARIANT).log; exit 1; }
+	grep '^timing_eco:' $(FLOW_BUILD)/$(GRADE_ECO_VARIANT).log
+	cp $(GRADE_RESULTS)/6_final.sdc $(GRADE_ECO_RESULTS)/6_1_fill.sdc
+	mv $(GRADE_ECO_RESULTS)/eco.odb $(GRADE_ECO_RESULTS)/6_1_fill.odb
+
+grade-eco-final: grade-eco
+	$(MAKE) --no-print-directory $(GRADE_ECO_RESULTS)/6_final.gds
+
+$(GRADE_ECO_RESULTS)/6_final.gds: $(GRADE_ECO_RESULTS)/6_1_fill.odb
+	$(subst FLOW_VARIANT=$(GRADE_VARIANT),FLOW_VARIANT=$(GRADE_ECO_VARIANT),$(GRADE_FLOW)) flow-finish-eco
+endif

@@ -1,6 +1,7 @@
 # SHARED BY THE CONFIGURATIONS OF EVERY RELEASE
-# Macros, scan, unread inputs, constant outputs and the lockup latch are the same in every release. The
-# modes are each configuration's own, since the grade's functional constraints differ.
+# Macros, scan, unread inputs and constant outputs are the same in every release. The modes are each
+# configuration's own, since the grade's functional constraints differ, and so is the scan lockup latch,
+# which the stitch names by the chain where it stands.
 
 # MACROS
 [[macro]]
@@ -85,9 +86,3 @@ reason = "store data names its own queue position, so the wrap bit is not needed
 what = "constant_output"
 names = ["cfg_bresp[0]", "cfg_rresp[0]", "cfg_rdata[24]", "cfg_rdata[25]", "cfg_rdata[28]", "cfg_rdata[29]", "cfg_rdata[31]"]
 reason = "responses are OKAY or SLVERR, whose low bit is 0, and no register has a 1 in these bits (the ID register's top byte is 0x4C)"
-
-# SCAN LOCKUP
-[[allow]]
-what = "latch"
-names = ["scan_lockup_0"]
-reason = "lockup latch where the scan chain passes from the cfg_clk flops to the clk flops"

@@ -15,3 +15,9 @@ sdc = ["constraints/lsu_func.sdc"]
 name = "shift"
 sdc = ["constraints/lsu_shift.sdc"]
 
+# SCAN LOCKUP
+[[allow]]
+what = "latch"
+names = ["scan_lockup_0"]
+reason = "lockup latch where the scan chain passes from the cfg_clk flops to the clk flops"
+

@@ -6,8 +6,8 @@ design = "build/g975/design.json"
 
 [files]
 synth = "build/g975/synth/lsu.v"
-def = "build/flow/results/asap7/lsu/g975/6_final.def"
-gds = "build/flow/results/asap7/lsu/g975/6_final.gds"
+def = "build/flow/results/asap7/lsu/g975e/6_final.def"
+gds = "build/flow/results/asap7/lsu/g975e/6_final.gds"
 
 # MODES
 # Scan shift is the same 100 MHz mode as in release 1.0.
@@ -18,6 +18,12 @@ sdc = ["constraints/lsu_975_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/lsu_shift.sdc"]
+
+# SCAN LOCKUP
+[[allow]]
+what = "latch"
+names = ["scan_lockup_4"]
+reason = "lockup latch where the scan chain passes from the cfg_clk flops to the clk flops"
 
 # THE SLOT OF RELEASE 1.0
 # The grade drops into the slot of the 900 MHz part in the core's floorplan, so its ports, their pins and

@@ -15,6 +15,12 @@ sdc = ["constraints/lsu_func.sdc"]
 name = "shift"
 sdc = ["constraints/lsu_shift.sdc"]
 
+# SCAN LOCKUP
+[[allow]]
+what = "latch"
+names = ["scan_lockup_0"]
+reason = "lockup latch where the scan chain passes from the cfg_clk flops to the clk flops"
+
 # THE ECO ON THE RELEASED LAYOUT
 # The new cells take the sites of fill cells (filler and decap), which are removed where they go. The
 # comparison counts no fill cell, so cells_removed and placement need no exception for them.
