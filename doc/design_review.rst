@@ -6,8 +6,11 @@ The plan was reviewed before design work, from the requirements and the plan alo
 working concrete cases through it. Each finding below came with a failing case, and the
 plan was fixed where a fix is given. DR-13 to DR-17 come from the same review of the
 architecture after those fixes, DR-18 to DR-21 from a reading of the first full
-layout, and DR-22 from the same review of the ECO for release 1.1. Runs are named by the testbench's ``+test`` name. The
-fixes are part of *Gallinule-LSU specification* and *Gallinule-LSU interface*.
+layout, DR-22 from the same review of the ECO for release 1.1, and DR-23 to DR-28 from a
+review of the plan and limits of the 975 MHz speed grade (release 1.2). DR-29 and DR-30 are
+the closure steps of that grade which changed the design, each with the report that gave
+its reason. Runs are named by the testbench's ``+test`` name. The fixes are part of
+*Gallinule-LSU specification* and *Gallinule-LSU interface*.
 
 .. list-table::
    :header-rows: 1
@@ -201,3 +204,80 @@ fixes are part of *Gallinule-LSU specification* and *Gallinule-LSU interface*.
        The rebuilt 1.0 DEF must match the released one's digest before the ECO starts.
      - signoff-5: sign-off of both layouts (frozen, equiv, slack), scan shift on the ECO
        netlist, ``make check-eco-start`` on the rebuilt 1.0 layout; runs/eco-1.rst
+   * - DR-23
+     - 975 MHz grade: the grade's limits keep the cell count of 94,000, which sign-off reads
+       as the planned size and passes up to 1.5 times, so a synthesis that duplicates and
+       upsizes logic to 120,000 cells would pass and still fit the outline.
+     - high
+     - The grade's locked limits set ``size_ratio = 1.0``, so 94,000 is a hard ceiling.
+       The grade's synthesis has 48,023 cells.
+     - sign-off of ``signoff/lsu_975.toml``, size
+   * - DR-24
+     - 975 MHz grade: the grade's bench comes from a patched copy and a rewritten design
+       file, both unlocked, so a patch hunk that loosens a latency window, or a design file
+       that drops ``+test=parity``, would still pass the lock and judge the grade.
+     - high
+     - ``design.json`` is locked with ``tb/``. Make derives the grade's bench and design
+       file from them by replacing the ID value and the period only (and, in the design
+       file, the path of the copy), checks that nothing else differs and that every run is
+       kept, and the grade's patch may touch ``rtl/`` only.
+     - ``make grade-source`` (``scripts/grade_bench.py``), seen to fail on a copy with a
+       loosened cycle limit and on one without the parity run (``make
+       check-grade-bench-faults``, in CI); the grade's bench in sign-off
+   * - DR-25
+     - 975 MHz grade: the plan's budgets were rounded up (513, 564 and 924 ps), and it said
+       the worst path of 1.0 loses 85 ps, though it is a completion input path, which loses
+       42.7 ps, and its cone is already all SLVT.
+     - low
+     - The shares give 410.75, 461.52, 512.29, 563.05 and 923.04 ps; the grade's SDC rounds
+       each up to the next 0.01 ps. Register-to-register paths lose 85.4 ps and ``cfg_clk``
+       paths 170.8 ps.
+     - runs/g975-trial.rst: slack by start and end group
+   * - DR-26
+     - 975 MHz grade: a die of 194.69 x 287.23 um (55,920.8 um2) passes the die-area goal
+       and the own check's 1% on the aspect ratio, yet is 0.94 um wider and 1.40 um shorter
+       than the slot.
+     - low
+     - ``signoff/lsu_975.toml`` has a [frozen] table that starts from 1.0's routed DEF and
+       keeps ports, pins, pin order and outline.
+     - sign-off of the grade, frozen; the abstract compared pin by pin with 1.0's (``make
+       check-grade-abstract``)
+   * - DR-27
+     - 975 MHz grade: port registers with a mean clock arrival of 260 ps, spread from 238 to
+       313 ps, pass the own 80 ps skew check but fail sign-off's bar of 5% of the period
+       (51.3 ps) from the mean.
+     - low
+     - The clock step aims at 51 ps from the mean: port registers that miss setup and are
+       clocked more than 20 ps early take a delay buffer on their clock (DR-30).
+     - sign-off of the grade, clocks
+   * - DR-28
+     - 975 MHz grade: once the grade's limits file is in the lock, ``make signoff --release``
+       at the release commits of 1.0 and 1.1 fails the lock compare, since the file is
+       missing there.
+     - low
+     - Both releases are signed off again from the grade's commit; the README names the
+       commit from which each release is built and signed off.
+     - the whole recorded run of release 1.2, which signs off all three configurations
+   * - DR-29
+     - 975 MHz grade, closure: the frozen netlist placed at 975 MHz missed by 27.2 ps at 16
+       hit flags of the store queue, from ``cmp_flush_sqid`` through about 20 SLVT gates
+       (run g975-trial). Swapping the hit flags to SLVT flops gained only 3.4 ps.
+     - medium
+     - The grade is synthesized against its own constraints (``make grade-synth``): at
+       placement the completion cone then missed by 0.8 ps, and the worst path was -14.9 ps.
+       The RTL is unchanged apart from the ID value.
+     - runs/g975-1.rst; the grade's equivalence, gate simulation and bench in sign-off
+   * - DR-30
+     - 975 MHz grade, closure: after the clock tree, 143 endpoints missed by up to 50.3 ps
+       (run g975-1). The store queue entries' clock gates were clocked 110 to 150 ps ahead
+       of the registers' mean, so their enables from the completion port and the tag
+       compare got that much less; the tag SRAMs hung on a leaf net up to 69 um away and
+       were clocked 110 to 150 ps late; and the hit flags were clocked 51 ps early.
+     - high
+     - In the grade's settings only: SRAM clock buffers go only on nets clocked at least
+       15 ps ahead of the registers' mean, clock gates that still miss take up to three
+       rounds of delay buffers, and port registers that miss and are clocked more than 20 ps
+       early take a delay buffer. Release 1.0 leaves these settings unset, and its rebuilt
+       DEF is checked against the released digest.
+     - runs/g975-2.rst and g975-3.rst; sign-off of the grade (slack, clocks); ``make
+       check-eco-start`` in the whole run

@@ -815,9 +815,10 @@ Register map
      - [5:0] set, [8:6] way, [10:9] copy, [11] kind, [23:16] tag
 
 ID
-   The revision counts layouts from 1 at release 1.0, so release 1.0 reads 0x4C53_5501 and
-   release 1.1 reads 0x4C53_5502. Software can tell the layouts apart by it. The block
-   identifier does not change.
+   The revision counts layouts from 1 at release 1.0, so release 1.0 reads 0x4C53_5501,
+   release 1.1 reads 0x4C53_5502 and release 1.2, the 975 MHz speed grade, reads
+   0x4C53_5503. Software can tell the layouts apart by it. The block identifier does not
+   change.
 
 INJECT
    While ``arm`` is set, the next tag write (a refill tag write, a victim invalidation or

@@ -710,6 +710,13 @@ layout revision, so that software can tell the releases apart.
      - 0x4C53_5502
      - The routed database of 1.0 with one functional ECO, which sets the revision to 2.
        Nothing else in the function changes.
+   * - 1.2
+     - 0x4C53_5503
+     - The 975 MHz speed grade: a layout of its own, built by the flow from the RTL of 1.0
+       with the revision set to 3, at a ``clk`` period of 1.0256 ns (``cfg_clk`` 2.0512 ns).
+       It keeps the outline, ports, pin order and pin sides of 1.0, and its SRAMs, chains
+       and clock structure, so it drops into the same slot. Nothing else in the function
+       changes.
 
 A change to a released layout is made as an ECO, so that the closed layout is not
 disturbed. The released RTL, testbench and scripts stay as they are, and make still
@@ -722,6 +729,14 @@ cells that they feed, and routes only the nets that it touched. No other cell mo
 removed, and the clock tree is not touched. The ECO layout has its own sign-off
 configuration, with the same limits, a comparison with the released layout and its own
 ceilings on the cells that it adds and the nets that it routes again.
+
+A speed grade is a layout of its own and not an ECO. Its RTL change is a patch in
+``grade/`` that make applies to a copy of ``rtl/`` only. The bench and design file that
+judge it are derived from the released ones by replacing the ID value and the period, and
+make checks that nothing else differs. Its constraints keep each port's share of the cycle
+that the 900 MHz budgets give it, since the neighbours move to the same clock. Its flow is
+a variant of release 1.0's with settings of its own, and release 1.0 still rebuilds byte
+for byte.
 
 Verification
 ============
