@@ -88,3 +88,16 @@ VT_MIX_INPUT ?= $(PLACED_DEF)
 
 vt-mix:
 	python3 scripts/vt_mix.py $(VT_MIX_INPUT)
+
+# LEAKAGE BY VT FLAVOUR
+# The standard cells' leakage from the typical (TT) Liberty of each flavour, by equal state probability:
+# make vt-leakage VT_LEAKAGE_INPUT=path/6_final.def
+VT_LEAKAGE_INPUT ?= $(FINAL_DEF)
+TT_LIBS = $(foreach vt,LVT RVT SLVT,$(foreach kind,SEQ INVBUF SIMPLE AO OA,\
+  $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(kind)_$(vt)_TT_nldm_2*.lib*)))
+
+.PHONY: vt-leakage
+
+vt-leakage:
+	@test -n "$(TT_LIBS)" || { echo "vt-leakage: no typical Liberty files in the kit"; exit 1; }
+	python3 scripts/leakage_by_vt.py $(VT_LEAKAGE_INPUT) $(TT_LIBS)

@@ -207,3 +207,13 @@ grade-eco-final: grade-eco
 $(GRADE_ECO_RESULTS)/6_final.gds: $(GRADE_ECO_RESULTS)/6_1_fill.odb
 	$(subst FLOW_VARIANT=$(GRADE_VARIANT),FLOW_VARIANT=$(GRADE_ECO_VARIANT),$(GRADE_FLOW)) flow-finish-eco
 endif
+
+# PICTURE OF THE GRADE'S LAYOUT
+.PHONY: grade-picture
+
+grade-picture: grade-eco-final
+	DEF_FILE=$(GRADE_ECO_RESULTS)/6_final.def PICTURE_FILE=$(FLOW_BUILD)/lsu_975_route.png HIDDEN_LAYERS="M1 V1 M8 V8" \
+	CELL_LEFS="$(call grade_variable,SC_LEF) $(call grade_variable,ADDITIONAL_LEFS)" \
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash -threads $(FLOW_THREADS) $(abspath flow/picture.tcl) \
+	  > $(FLOW_BUILD)/grade_picture.log 2>&1
+	convert $(FLOW_BUILD)/lsu_975_route.png -resize 480x -colors 64 $(FLOW_BUILD)/lsu_975_route_small.png
