@@ -32,7 +32,8 @@ propagated clocks, port budgets from the tree's mean arrival)::
   by unit: u_store_queue 123, u_write_path 4, u_store_pipe 3, u_load_pipe1 1,
            u_refill 1, and 11 clock gates of the top level
 
-Global routing overflowed on 6 gcell edges, then 0 after its repair passes.
+Global routing reported an overflow of 6 tracks on 6 gcell edges in its first passes; the
+final overflow figure of this run was not kept, since g975-2 was built in the same folder.
 
 Causes, read from the worst paths:
 

@@ -20,7 +20,7 @@ the grade's own (``flow/config_975.mk``) that release 1.0 leaves unset:
 
 Command: ``make grade-grt FLOW_THREADS=8`` and ``make slack-groups GROUPS_STAGE=5_1_grt``.
 
-The tree stage reported, for the final pass of this run::
+The tree stage reported::
 
   clock_tree_post: registers' mean clock arrival 286.0 ps over 10367 registers
   clock_tree_post: 53 clock gates delayed in round 1

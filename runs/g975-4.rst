@@ -5,7 +5,9 @@ g975-4: clock gate delays bounded by their registers' lag
 Same netlist as g975-1 to g975-3. One more setting of the grade's own,
 ``GATE_DELAY_LATE = 25``: a clock gate takes a further delay buffer only while the latest
 register below it is clocked within 25 ps of the registers' mean. Built in its own variant
-folder (``make grade-final GRADE_VARIANT=g975b FLOW_THREADS=5``) beside g975-3.
+folder (``make grade-final GRADE_VARIANT=g975b FLOW_THREADS=5``) beside g975-3. A clean
+checkout built the same layout with eight threads (``make grade-views grade-checks
+THREADS=8``): the same tree stage, ECO and insertion figures line for line.
 
 The tree stage::
 

@@ -38,3 +38,9 @@ release-1,synthesis of the frozen RTL with the frozen outline,whole sign-off of 
 eco-1,patched RTL (ID revision 2) as an ECO on the routed full-7 database,ECO and final,22.8,0.0,8.1,not run,0,29683,55,eco-1.rst
 signoff-5,frozen RTL for full-7 and its patched copy for eco-1,whole sign-off of full-7 and eco-1 with --record,24.0,0.0,8.0,7,0,29683,55,signoff-5.rst
 release-2,frozen RTL for full-7 and its patched copy for eco-1,whole sign-off of full-7 and eco-1 with --release,24.0,0.0,8.0,7,0,29683,55,release-2.rst
+g975-trial,frozen RTL with ID revision 3; 900 MHz synthesis; 975 MHz constraints,detailed placement (slack by group),-27.2,-248.1,3.4,not run,not run,29337,54,g975-trial.rst
+g975-1,grade RTL (ID revision 3); synthesis at 975 MHz; 1.0 settings,global route (slack by group),-50.3,-2315.9,9.3,not recorded,not run,not recorded,not recorded,g975-1.rst
+g975-2,as g975-1; SRAM clock lead; three gate delay rounds; early port registers,global route (slack by group),-7.5,-50.8,9.1,3,not run,29788,55,g975-2.rst
+g975-3,as g975-2,final; sign-off slack,-2.6,-8.6,8.9,3,0,29788,55,g975-3.rst
+g975-4,as g975-2 with gate delays bounded by their registers' lag,final (slack by group),-7.7,-45.5,7.3,3,0,29749,55,g975-4.rst
+g975-5,as g975-4 with the timing ECO on its routed database,ECO and final; sign-off slack,3.3,0.0,8.8,3,0,29749,55,g975-5.rst
