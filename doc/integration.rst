@@ -495,3 +495,34 @@ ECO.
   only, without a layout. The parent merges a layout of each into its GDS under the same
   cell name, drawn to the platform's LEF of that macro (outline and M4 pins), so that the
   merge fills every placement at once.
+
+975 MHz speed grade (release 1.2)
+=================================
+
+Release 1.2 is the same block at 975 MHz, three-eighths of the DDR5-5200 memory clock, and
+drops into the slot of the 900 MHz part. Its sign-off holds it to release 1.0's routed
+layout in ports, pin shapes, pin order and outline, and ``make grade-views`` compares its
+abstract with 1.0's pin by pin (name, order, direction, layer and place), so the pin table
+above, the edges and the layers hold unchanged. Its placement, routing and clock tree are
+its own. The figures in this section come from run g975-5 in the working build and are to
+be read with the record of the whole run in ``runs/``, which names the commit.
+
+* ``clk`` has a period of 1.0256 ns and ``cfg_clk``, made inside as for 1.0, 2.0512 ns.
+  ``div_phase`` keeps its rule. The multicycle of the ``cfg_`` ports stays 2 for setup and
+  1 for hold in ``clk`` cycles.
+* Port budgets keep the share of the cycle that the 900 MHz budgets give, since the
+  neighbours move to the same clock: 410.76 ps for issue, store data, results, ``rst_n``
+  and ``div_phase`` (40.05%), 461.52 ps for translation (45%), 512.29 ps for completion
+  (49.95%), 563.06 ps for the L2 (54.9%), and 923.04 ps for AXI4-Lite (45% of ``cfg_clk``),
+  each counted from the mean clock arrival at the port registers, as for 1.0. Scan shift
+  is unchanged (10 ns, 40%).
+* Insertion at the port registers of ``clk``: 235.6 to 297.9 ps at SS (mean 262.7 ps,
+  spread 62.4 ps) and 134.2 to 180.3 ps at FF, within the 350 ps cap and the 80 ps skew.
+  Sign-off reads the port registers within 33.2 ps of their mean at SS (bar 51.3 ps).
+  ``cfg_clk``: 254.4 to 261.4 ps at SS. The parent's tree for the grade allows for these.
+* The static drop with 4.34 mW per SRAM is 2.69% on VDD and 2.57% on VSS, within the 3%.
+  The block draws 173.1 mW in the workload run at TT, against 159.7 mW for 1.0 at 900 MHz.
+* The grade's views come from ``make grade-views`` into ``build/flow/views_975``, the same
+  files as for 1.0, with the Liberty at 975 MHz; its manifest names the grade, its ID
+  value, its layout run and the timing ECO on it.
+* The ID register reads 0x4C53_5503.
