@@ -563,8 +563,14 @@ Scan
      - 4 ns in shift
      - Chain outputs, low until the chains are stitched after placement
 
-In functional mode the scan ports take the 445 ps budget, and ``scan_en`` and
-``scan_in`` are held low.
+In functional mode the scan ports take the 445 ps budget (410.76 ps in the 975 MHz
+grade), and ``scan_en`` and ``scan_in`` are held low.
+
+In the routed layout each ``scan_out`` bit is the output of the last flop of its chain. In
+functional mode that flop holds functional data and has no reset, so ``scan_out`` may be
+unknown after the resets until traffic reaches the flop (up to 195 cycles in the four-state
+check of the 975 MHz grade's routed netlist). It is no control output: the parent reads it
+only in scan shift, after the chains have been flushed.
 
 Accesses
 ========

@@ -142,28 +142,35 @@ parasitics, without sign-off's 5% derate:
      - Hold SS, 1.0 / 1.1
      - Hold FF, 1.0 / 1.1
    * - ``read_data[0]``
-     - 853.0 / 807.3
-     - 1033.0 / 1010.7
-     - 44.9 / 44.7
-     - 10.8 / 10.7
+     - 752.0 / 706.3
+     - 975.5 / 953.2
+     - 81.2 / 81.0
+     - 32.2 / 32.1
    * - ``read_data[1]``
-     - 840.9 / 809.5
-     - 1029.7 / 1014.4
-     - 42.8 / 42.5
-     - 9.4 / 9.2
+     - 740.0 / 708.5
+     - 972.2 / 956.8
+     - 79.1 / 78.8
+     - 30.8 / 30.7
 
-All in ps. Each cell adds about 40 ps on a ``cfg_clk`` path of 2,222 ps. Hold moves by
+All in ps. These figures were corrected after release 1.1: the first version of
+``scripts/endpoint_slack.tcl`` read the constraints without marking the clock tree as
+built, so the port budgets counted from an ideal clock and the worst paths, which start at
+``cfg_araddr``, read 100 ps more setup and 20 ps less hold (setup at SS 853.0 / 807.3 and
+840.9 / 809.5 ps, hold at FF 10.8 / 10.7 and 9.4 / 9.2 ps). The script now marks the tree
+as built, as the flow and sign-off do, and the table holds its figures on the same two
+layouts (the working build of the 975 MHz grade). What the ECO changes is the same in both
+versions. Each cell adds about 40 ps on a ``cfg_clk`` path of 2,222 ps. Hold moves by
 0.3 ps at most, because the shortest path runs through the hold term, which the ECO does
 not touch, and the select nets carry one more load. The worst setup path through a new
 cell (``cfg_araddr[11]`` to ``read_data[0]``, slow corner)::
 
-  1305.1 v _061049_/Y (OR4x1_ASAP7_75t_R)
-  1390.2 v _061055_/Y (OR4x1_ASAP7_75t_R)
-  1448.6 ^ _061056_/Y (INVx2_ASAP7_75t_R)
-  1534.5 ^ _061057_/Y (OA331x1_ASAP7_75t_R)
-  1574.8 ^ eco_id_revision_0/Y (OA21x2_ASAP7_75t_R)
-  1613.4 ^ _061063_/Y (AO32x1_ASAP7_75t_R)
-   807.3   slack (MET)
+  1379.5 v _061049_/Y (OR4x1_ASAP7_75t_R)
+  1464.6 v _061055_/Y (OR4x1_ASAP7_75t_R)
+  1523.0 ^ _061056_/Y (INVx2_ASAP7_75t_R)
+  1608.9 ^ _061057_/Y (OA331x1_ASAP7_75t_R)
+  1649.2 ^ eco_id_revision_0/Y (OA21x2_ASAP7_75t_R)
+  1687.8 ^ _061063_/Y (AO32x1_ASAP7_75t_R)
+   706.3   slack (MET)
 
 Checks
 ======

@@ -5,8 +5,10 @@ read_lef $::env(TECH_LEF)
 foreach lef $::env(CELL_LEFS) { read_lef $lef }
 foreach lib $::env(LIB_FILES) { read_liberty $lib }
 read_def $::env(DEF_FILE)
-read_sdc $::env(SDC_FILE)
 read_spef $::env(SPEF_FILE)
+# The port budgets count from the tree's mean arrival, which needs the tree marked as built.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 
 # DATA PINS OF THE REGISTERS
