@@ -7,7 +7,7 @@ working concrete cases through it. Each finding below came with a failing case, 
 plan was fixed where a fix is given. DR-13 to DR-17 come from the same review of the
 architecture after those fixes, DR-18 to DR-21 from a reading of the first full
 layout, DR-22 from the same review of the ECO for release 1.1, and DR-23 to DR-28 from a
-review of the plan and limits of the 975 MHz speed grade (release 1.2). DR-29 and DR-30 are
+review of the plan and limits of the 975 MHz speed grade (release 1.2). DR-29 to DR-31 are
 the closure steps of that grade which changed the design, each with the report that gave
 its reason. Runs are named by the testbench's ``+test`` name. The fixes are part of
 *Gallinule-LSU specification* and *Gallinule-LSU interface*.
@@ -276,8 +276,22 @@ its reason. Runs are named by the testbench's ``+test`` name. The fixes are part
      - high
      - In the grade's settings only: SRAM clock buffers go only on nets clocked at least
        15 ps ahead of the registers' mean, clock gates that still miss take up to three
-       rounds of delay buffers, and port registers that miss and are clocked more than 20 ps
-       early take a delay buffer. Release 1.0 leaves these settings unset, and its rebuilt
-       DEF is checked against the released digest.
-     - runs/g975-2.rst and g975-3.rst; sign-off of the grade (slack, clocks); ``make
-       check-eco-start`` in the whole run
+       rounds of delay buffers, but a further one only while their latest register is within
+       25 ps of the mean (three unbounded rounds spread the port registers over 85.8 ps), and
+       port registers that miss and are clocked more than 20 ps early take a delay buffer.
+       Release 1.0 leaves these settings unset, and its rebuilt DEF is checked against the
+       released digest.
+     - runs/g975-2.rst to g975-4.rst; sign-off of the grade (slack, clocks); ``make
+       insertion-delay``; ``make check-eco-start`` in the whole run
+   * - DR-31
+     - 975 MHz grade, closure: the routed grade still missed by up to 7.7 ps at 13 hit flags
+       of the store queue, from ``cmp_flush_sqid`` (run g975-4), while every path from those
+       flags kept over 540 ps.
+     - medium
+     - A scripted timing ECO on the routed database (``flow/timing_eco.tcl``): a delay
+       buffer on the clock of each register that misses with more than 100 ps to spare
+       after it (16 hit flags), setup repair without cell moves (12 cells resized) and hold
+       repair of the ends that miss (6 buffers), with only the 56 changed nets routed again.
+       The skewed hit flags then capture 26 to 28 ps later (298 to 309 ps at SS), and
+       sign-off's port register check still passed (33.2 ps from the mean, bar 51.3 ps).
+     - runs/g975-5.rst; sign-off of the grade (slack +3.3 ps, clocks, equiv, lvs, drc)

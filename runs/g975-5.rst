@@ -26,7 +26,9 @@ five)::
   [INFO RSZ-0032] Inserted 6 hold buffers.
   timing_eco: 26 cells added or resized, 0 moved, 56 nets routed again
 
-The 16 registers are hit flags of the store queue. Detailed routing of the 56 nets ended
+The 16 registers are hit flags of the store queue; their clock now arrives 26 to 28 ps
+later (for example ``hit[1]`` at 309.2 ps instead of 281.5 ps at SS), and the paths from
+them still keep 520 ps or more. Detailed routing of the 56 nets ended
 with no violation. A first version of the stage, without the useful skew, sized 100 cells
 and inserted 461 hold buffers (its hold repair padded ends that met the margin), and still
 left -3.1 ps at two hit flags; it was replaced by the one above, whose hold repair treats
