@@ -504,8 +504,8 @@ drops into the slot of the 900 MHz part. Its sign-off holds it to release 1.0's 
 layout in ports, pin shapes, pin order and outline, and ``make grade-views`` compares its
 abstract with 1.0's pin by pin (name, order, direction, layer and place), so the pin table
 above, the edges and the layers hold unchanged. Its placement, routing and clock tree are
-its own. The figures in this section come from run g975-5 in the working build and are to
-be read with the record of the whole run in ``runs/``, which names the commit.
+its own. The figures in this section come from the whole run signoff-6 (commit ``eedc872``),
+which rebuilt the layout of run g975-5 with the same figures.
 
 * ``clk`` has a period of 1.0256 ns and ``cfg_clk``, made inside as for 1.0, 2.0512 ns.
   ``div_phase`` keeps its rule. The multicycle of the ``cfg_`` ports stays 2 for setup and

@@ -12,7 +12,10 @@ Liberty of each flavour, every state taken as equally likely, summed over the fi
 was seen to fail on a bad input (only the LVT files given: ``FAIL, no leakage for 168
 cells``).
 
-Figures: release 1.0 and 1.2 from the sign-off of each configuration in SOURCE_RUN.
+Figures: release 1.0 and 1.2 from the sign-off of each configuration in the whole run
+signoff-6 (commit ``eedc872``); the leakage by flavour from the script of ``make
+vt-leakage`` run on the final DEFs of 1.0 and of the grade in the build folder of
+signoff-6, after that run ended.
 
 .. list-table::
    :header-rows: 1
