@@ -257,7 +257,8 @@ its reason. Runs are named by the testbench's ``+test`` name. The fixes are part
      - low
      - Both releases are signed off again from the grade's commit; the README names the
        commit from which each release is built and signed off.
-     - the whole recorded run of release 1.2, which signs off all three configurations
+     - runs signoff-6 (``--record``, commit ``eedc872``) and release-3 (``--release``,
+       commit ``de421e4``), which sign off all three configurations from the grade's commit
    * - DR-29
      - 975 MHz grade, closure: the frozen netlist placed at 975 MHz missed by 27.2 ps at 16
        hit flags of the store queue, from ``cmp_flush_sqid`` through about 20 SLVT gates

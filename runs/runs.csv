@@ -45,3 +45,4 @@ g975-3,as g975-2,final; sign-off slack,-2.6,-8.6,8.9,3,0,29788,55,g975-3.rst
 g975-4,as g975-2 with gate delays bounded by their registers' lag,final (slack by group),-7.7,-45.5,7.3,3,0,29749,55,g975-4.rst
 g975-5,as g975-4 with the timing ECO on its routed database,ECO and final; sign-off slack,3.3,0.0,8.8,3,0,29749,55,g975-5.rst
 signoff-6,frozen RTL for full-7; its patched copies for eco-1 and g975-5,whole sign-off of full-7 and eco-1 and g975-5 with --record (figures of g975-5; full-7 and eco-1 as in signoff-5),3.3,0.0,8.8,3,0,29749,55,signoff-6.rst
+release-3,frozen RTL for full-7; its patched copies for eco-1 and g975-5,whole sign-off of full-7 and eco-1 and g975-5 with --release (figures of g975-5; full-7 and eco-1 as in signoff-5),3.3,0.0,8.8,3,0,29749,55,release-3.rst

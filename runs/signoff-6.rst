@@ -148,4 +148,5 @@ What this run leaves open
   ``constraints/lsu_975_func.sdc``. The note is not a failure, and the file was not changed
   after this run, since that would change an input of the recorded sign-off.
 * Further DRC draws were not run on the grade's layout.
-* The release run follows with ``--release`` (release-3).
+* The release run with ``--release`` followed from commit ``de421e4`` (release-3,
+  ``runs/release-3.rst``).
