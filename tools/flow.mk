@@ -39,6 +39,8 @@ FLOW_STAGES = 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorp
 # scripts, changes, and every later stage follows.
 FLOW_SETTINGS = $(FLOW_BUILD)/settings$(if $(filter-out base,$(FLOW_VARIANT)),_$(FLOW_VARIANT))
 PLACE_SCRIPTS = $(addprefix flow/,floorplan.tcl macros.tcl pins.tcl pdn.tcl scan_swap.tcl scan_stitch.tcl regions.tcl post_place.tcl)
+# A variant with scripts or tables of its own names them in FLOW_EXTRA_SCRIPTS, so that they restart it.
+PLACE_SCRIPTS += $(FLOW_EXTRA_SCRIPTS)
 CTS_SCRIPTS   = $(addprefix flow/,clock_tree_pre.tcl clock_tree_post.tcl timing_excerpt.tcl)
 GRT_SCRIPTS   = $(addprefix flow/,global_route_pre.tcl global_route_post.tcl timing_excerpt.tcl)
 ROUTE_SCRIPTS = $(addprefix flow/,detail_route_post.tcl)
@@ -147,9 +149,10 @@ place-picture:
 	convert $(FLOW_WORK)/lsu_place.png -resize 480x -colors 32 $(FLOW_WORK)/lsu_place_small.png
 
 check-floorplan:
+	@mkdir -p $(FLOW_WORK)
 	CONFIG=$(FLOW_CONFIG) DEF_FILE=$(or $(CHECK_DEF),$(PLACED_DEF)) SDC_FILE=$(abspath $(FLOW_SDC)) \
 	TECH_LEF="$(call flow_variable,TECH_LEF)" CELL_LEFS="$(call flow_variable,SC_LEF) $(call flow_variable,ADDITIONAL_LEFS)" \
-	LIB_FILES="$(call flow_variable,SLOW_LIB_FILES)" \
+	LIB_FILES="$(call flow_variable,SLOW_LIB_FILES)" PIN_ORDER_FILE="$(call flow_variable,PIN_ORDER_FILE)" \
 	  $(ROUTER) -exit -no_splash -threads $(FLOW_THREADS) $(abspath scripts/check_floorplan.tcl) \
 	  > $(FLOW_WORK)/check_floorplan.log 2>&1; status=$$?; \
 	  grep -E '^(PASS|FAIL|check_floorplan|Error)' $(FLOW_WORK)/check_floorplan.log; exit $$status
