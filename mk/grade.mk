@@ -40,9 +40,9 @@ GRADE_FAULTS = $(GRADE_DIR)/faults
 
 check-grade-bench-faults: $(GRADE_DESIGN)
 	@rm -rf $(GRADE_FAULTS) && mkdir -p $(GRADE_FAULTS)
-	@cp -r $(GRADE_SOURCE) $(GRADE_FAULTS)/bench && cp $(GRADE_DESIGN) $(GRADE_FAULTS)/bench.json
+	@cp -r $(GRADE_SOURCE) $(GRADE_FAULTS)/bench && sed 's#"$(GRADE_SOURCE)/#"$(GRADE_FAULTS)/bench/#' $(GRADE_DESIGN) > $(GRADE_FAULTS)/bench.json
 	@sed -i '0,/cycle_limit = 6000;/s//cycle_limit = 60000;/' $(GRADE_FAULTS)/bench/tb/lsu_tb_tests.svh
-	@cp -r $(GRADE_SOURCE) $(GRADE_FAULTS)/design && cp $(GRADE_DESIGN) $(GRADE_FAULTS)/design.json
+	@cp -r $(GRADE_SOURCE) $(GRADE_FAULTS)/design && sed 's#"$(GRADE_SOURCE)/#"$(GRADE_FAULTS)/design/#' $(GRADE_DESIGN) > $(GRADE_FAULTS)/design.json
 	@sed -i '/"+test=parity",/d' $(GRADE_FAULTS)/design.json
 	@status=0; for fault in bench design; do \
 	  if python3 scripts/grade_bench.py check --tb tb --design design.json --source $(GRADE_FAULTS)/$$fault \

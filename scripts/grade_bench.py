@@ -1,12 +1,16 @@
 #!/usr/bin/env python3
-"""Bench and design file of the 975 MHz speed grade, derived from the released ones.
+"""Bench and design file of a derived release (the 975 MHz speed grade, the compact derivative), derived
+from the released ones.
 
   grade_bench.py derive --tb tb --design design.json --source build/g975/source --out build/g975/design.json
   grade_bench.py check  --tb tb --design design.json --source build/g975/source --out build/g975/design.json
+  grade_bench.py check  ... --id 4c53_5504 --period none     (the compact derivative: the ID value only)
 
-derive copies the testbench into SOURCE/tb and writes the grade's design file. It replaces two things only:
-the ID register's value (0x4C53_5501 becomes 0x4C53_5503) and the clock period (1.111 ns becomes
-1.0256 ns). In the design file the paths of the RTL and the bench also name the patched copy in SOURCE.
+derive copies the testbench into SOURCE/tb and writes the derived design file. It replaces two things only:
+the ID register's value (0x4C53_5501 becomes --id, by default the grade's 0x4C53_5503) and the clock
+period (1.111 ns becomes --period, by default the grade's 1.0256 ns; "none" keeps 1.111 ns and allows
+no period change). In the design file the paths of the RTL and the bench also name the patched copy in
+SOURCE.
 
 check reads both sides again and fails on any other difference: a file more or less, a line more or less,
 or a line that differs by anything but those replacements, and it fails unless the design file keeps
@@ -20,11 +24,20 @@ import sys
 
 OLD_ID, NEW_ID = "4c53_5501", "4c53_5503"
 OLD_PERIOD, NEW_PERIOD = "1.111", "1.0256"
+ID_RULE = PERIOD_RULE = None
 
-# The replacements, as (pattern on a released line, replacement). A period is replaced only as a whole
-# number, so that 1.1110 or 21.111 stay as they are.
-ID_RULE = (re.compile(r"32'h" + OLD_ID + r"\b", re.IGNORECASE), "32'h" + NEW_ID)
-PERIOD_RULE = (re.compile(r"(?<![0-9.])" + re.escape(OLD_PERIOD) + r"(?![0-9])"), NEW_PERIOD)
+
+def set_rules(new_id, new_period):
+    """The replacements, as (pattern on a released line, replacement). A period is replaced only as a
+    whole number, so that 1.1110 or 21.111 stay as they are. Without a new period the rule changes
+    nothing, so a line with another period is a difference."""
+    global NEW_ID, NEW_PERIOD, ID_RULE, PERIOD_RULE
+    NEW_ID = new_id.lower()
+    if not re.fullmatch(r"[0-9a-f]{4}_[0-9a-f]{4}", NEW_ID) or NEW_ID == OLD_ID:
+        raise SystemExit(f"grade_bench: --id {new_id} is not a new ID value of the form 4c53_55xx")
+    NEW_PERIOD = OLD_PERIOD if new_period == "none" else new_period
+    ID_RULE = (re.compile(r"32'h" + OLD_ID + r"\b", re.IGNORECASE), "32'h" + NEW_ID)
+    PERIOD_RULE = (re.compile(r"(?<![0-9.])" + re.escape(OLD_PERIOD) + r"(?![0-9])"), NEW_PERIOD)
 
 
 def tb_files(root):
@@ -84,6 +97,7 @@ def compare(released, derived, rules, label, problems):
             changed += 1
             continue
         problems.append(f"{label}:{number}: differs by more than the ID value and the period")
+        problems.append(f"  (allowed: ID 0x{OLD_ID} to 0x{NEW_ID}, period {OLD_PERIOD} ns to {NEW_PERIOD} ns)")
         problems.append(f"  released: {a.strip()}")
         problems.append(f"  derived:  {b.strip()}")
     return changed
@@ -115,11 +129,11 @@ def check(args):
         if old_runs != new_runs:
             problems.append(f"design file: runs {new_runs}, the released file has {old_runs}")
         if [c["period_ns"] for c in new_design["clocks"]] != [float(NEW_PERIOD)] * len(old_design["clocks"]):
-            problems.append("design file: the clock period is not 1.0256 ns")
+            problems.append(f"design file: the clock period is not {NEW_PERIOD} ns")
     except (OSError, ValueError, KeyError, TypeError) as error:
         problems.append(f"design file: cannot read it ({error})")
     if changed == 0:
-        problems.append("tb: no line carries the grade's ID value or period")
+        problems.append("tb: no line carries the derived ID value or period")
     if problems:
         print("grade bench: FAIL")
         for line in problems:
@@ -138,7 +152,10 @@ def main():
     parser.add_argument("--design", required=True, help="the released design file")
     parser.add_argument("--source", required=True, help="the grade's copy of the design")
     parser.add_argument("--out", required=True, help="the grade's design file")
+    parser.add_argument("--id", default=NEW_ID, help="the derived ID value, as 4c53_55xx")
+    parser.add_argument("--period", default=NEW_PERIOD, help='the derived clock period in ns, or "none"')
     args = parser.parse_args()
+    set_rules(args.id, args.period)
     return derive(args) if args.action == "derive" else check(args)
 
 
