@@ -20,7 +20,10 @@ proc expand_ports {ports} {
   return $names
 }
 
-set table [open [file join [file dirname [info script]] pin_order.txt]]
+# A variant of the flow names its own pin order in PIN_ORDER_FILE; release 1.0 takes the one beside this script.
+set order_file [file join [file dirname [info script]] pin_order.txt]
+if {[info exists ::env(PIN_ORDER_FILE)] && $::env(PIN_ORDER_FILE) ne ""} { set order_file $::env(PIN_ORDER_FILE) }
+set table [open $order_file]
 set placed [dict create]
 while {[gets $table line] >= 0} {
   if {[regexp {^\s*(#|$)} $line]} continue
@@ -48,4 +51,4 @@ foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] == "POWER" || [$bterm getSigType] == "GROUND"} continue
   if {![dict exists $placed [$bterm getName]]} { error "pins: port [$bterm getName] is not in the pin order" }
 }
-puts "Pins: [dict size $placed] placed from the pin order"
+puts "Pins: [dict size $placed] placed from the pin order in $order_file"

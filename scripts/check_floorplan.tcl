@@ -72,10 +72,12 @@ set utilization [expr {100.0 * ($cell_area + $macro_area) / ($width * $height)}]
 # placement may add up to 8 points, and less than the target means the outline is too large.
 set target [setting FLOORPLAN_UTILIZATION]
 result [expr {$utilization >= $target - 1.0 && $utilization <= $target + 8.0}] utilization \
-  [format "%.1f%% of the core (cells %.0f um2, macros %.0f um2), allowed %.0f to %.0f%%" \
+  [format "%.1f%% of the core (cells %.0f um2, macros %.0f um2), allowed %g to %g%%" \
     $utilization $cell_area $macro_area [expr {$target - 1.0}] [expr {$target + 8.0}]]
 
-# MACROS: COUNT, ORIENTATION, EDGES, KEEP-OUTS
+# MACROS: COUNT, ORIENTATION, STACKS, PIN FACES, EDGES, KEEP-OUTS
+# The rules hold for any arrangement of the SRAMs in stacks. A configuration that names no
+# MACRO_ARRANGEMENT (releases 1.0 and 1.2) is also held to its bank pairs.
 set banks {}
 set tags {}
 foreach inst $macros {
@@ -91,6 +93,8 @@ proc box_um {inst} {
   set box [$inst getBBox]
   list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]
 }
+# Two spans overlap by more than the tolerance.
+proc overlaps {a0 a1 b0 b1} { expr {min($a1, $b1) - max($a0, $b0) > $::tolerance} }
 
 set bad {}
 foreach inst $macros {
@@ -100,27 +104,186 @@ foreach inst $macros {
 foreach inst $tags {
   if {[$inst getOrient] != "R0"} { lappend bad "[$inst getName] [$inst getOrient], pins must face west" }
 }
-# In each bank row the western SRAM is mirrored and the eastern one is not, so both face the channel.
-set bank_rows [dict create]
-foreach inst $banks {
-  lassign [box_um $inst] x0 y0
-  dict lappend bank_rows [format %.2f $y0] [list $x0 $inst]
-}
-dict for {y row} $bank_rows {
-  set row [lsort -real -index 0 $row]
-  if {[llength $row] % 2 != 0} {
-    lappend bad "bank row at y $y holds [llength $row] SRAMs, not pairs"
-    continue
+set pairs [expr {![dict exists $settings MACRO_ARRANGEMENT]}]
+if {$pairs} {
+  # Release 1.0: in each bank row the western SRAM is mirrored and the eastern one is not, so both face
+  # the bank channel and the channel between the pairs carries no SRAM pins. The stack and pin face
+  # rules below pass any orientation of these banks, so this rule stays for the releases.
+  set bank_rows [dict create]
+  foreach inst $banks {
+    lassign [box_um $inst] x0 y0
+    dict lappend bank_rows [format %.2f $y0] [list $x0 $inst]
   }
-  foreach {west east} $row {
-    if {[[lindex $west 1] getOrient] != "MY" || [[lindex $east 1] getOrient] != "R0"} {
-      lappend bad "bank row at y $y: [[lindex $west 1] getOrient] then [[lindex $east 1] getOrient]"
+  dict for {y row} $bank_rows {
+    set row [lsort -real -index 0 $row]
+    if {[llength $row] % 2 != 0} {
+      lappend bad "bank row at y $y holds [llength $row] SRAMs, not pairs"
+      continue
+    }
+    foreach {west east} $row {
+      if {[[lindex $west 1] getOrient] != "MY" || [[lindex $east 1] getOrient] != "R0"} {
+        lappend bad "bank row at y $y: [[lindex $west 1] getOrient] then [[lindex $east 1] getOrient]"
+      }
     }
   }
 }
 result [expr {[llength $bad] == 0}] macro_orientation \
-  [expr {[llength $bad] ? [join $bad "; "] : "tags R0, bank pairs MY then R0"}]
+  [expr {[llength $bad] ? [join $bad "; "] : ($pairs ? "tags R0, bank pairs MY then R0" : "tags R0, banks R0 or MY")}]
 
+# STACKS
+# A stack is a column of macros, each MACRO_STACK_GAP above the one below it, that ends flush with the
+# north or the south core edge. Every macro belongs to one; a macro alone is a stack of one.
+set stack_gap [setting MACRO_STACK_GAP]
+set channel [setting MACRO_CHANNEL]
+set bad {}
+# Links between macros that overlap in x, one MACRO_STACK_GAP above the other. A stack follows single
+# links only: a macro with two macros a stack gap above or below it ends a stack or starts one.
+set above [dict create]
+set below [dict create]
+foreach a $macros {
+  lassign [box_um $a] ax0 ay0 ax1 ay1
+  foreach b $macros {
+    if {$a == $b} continue
+    lassign [box_um $b] bx0 by0 bx1 by1
+    if {[overlaps $ax0 $ax1 $bx0 $bx1] && abs($by0 - $ay1 - $stack_gap) <= $tolerance} {
+      dict lappend above $a $b
+      dict lappend below $b $a
+    }
+  }
+}
+proc links {links inst} { expr {[dict exists $links $inst] ? [dict get $links $inst] : {}} }
+foreach inst $macros {
+  foreach side {above below} {
+    set others [links [set $side] $inst]
+    if {[llength $others] > 1} {
+      set names {}
+      foreach other $others { lappend names [$other getName] }
+      lappend bad "[$inst getName] has [join $names { and }] a stack gap $side it"
+    }
+  }
+}
+set stacks {}
+set member [dict create]
+foreach inst $macros {
+  set under [links $below $inst]
+  if {[llength $under] == 1 && [llength [links $above $under]] == 1} continue
+  set stack [list $inst]
+  while {[llength [set next [links $above [lindex $stack end]]]] == 1 && [llength [links $below $next]] == 1} {
+    lappend stack $next
+  }
+  foreach piece $stack { dict set member $piece 1 }
+  lassign [box_um [lindex $stack 0]] x0 y0 x1
+  lassign [box_um [lindex $stack end]] - - - y1
+  set names "[[lindex $stack 0] getName][expr {[llength $stack] > 1 ? " to [[lindex $stack end] getName]" : ""}]"
+  foreach piece [lrange $stack 1 end] {
+    lassign [box_um $piece] sx0 - sx1
+    set off [expr {max(abs($sx0 - $x0), abs($sx1 - $x1))}]
+    if {$off > $tolerance} {
+      lappend bad [format "%s stands %.2f um off the column of %s below it" [$piece getName] $off [[lindex $stack 0] getName]]
+    }
+  }
+  if {abs($y0 - $core_lly) <= $tolerance} {
+    set edge south
+  } elseif {abs($core_ury - $y1) <= $tolerance} {
+    set edge north
+  } else {
+    set edge ""
+    lappend bad [format "stack %s (%d high) ends %.2f um from the south and %.2f um from the north edge" \
+      $names [llength $stack] [expr {$y0 - $core_lly}] [expr {$core_ury - $y1}]]
+  }
+  lappend stacks [list $x0 $edge [llength $stack]]
+}
+if {[dict size $member] != [llength $macros]} {
+  lappend bad "[expr {[llength $macros] - [dict size $member]}] macros belong to no stack"
+}
+set summary {}
+foreach edge {north south} {
+  set heights {}
+  foreach stack [lsort -real -index 0 $stacks] {
+    if {[lindex $stack 1] == $edge} { lappend heights [lindex $stack 2] }
+  }
+  lappend summary "[llength $heights] [expr {[llength $heights] == 1 ? "stack" : "stacks"}] flush $edge ([join $heights {, }] high)"
+}
+result [expr {[llength $bad] == 0}] macro_stacks \
+  [expr {[llength $bad] ? [join [lrange $bad 0 9] "; "] : "[join $summary {, }], $stack_gap um apart within a stack"}]
+
+# PIN FACES
+# The sides of a macro master that its signal pins touch, in R0; MY swaps west and east.
+proc pin_faces {inst} {
+  set master [$inst getMaster]
+  set width [$master getWidth]
+  set height [$master getHeight]
+  set faces {}
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] == "POWER" || [$mterm getSigType] == "GROUND"} continue
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[$box xMin] <= 0} { lappend faces west }
+        if {[$box xMax] >= $width} { lappend faces east }
+        if {[$box yMin] <= 0} { lappend faces south }
+        if {[$box yMax] >= $height} { lappend faces north }
+      }
+    }
+  }
+  set faces [lsort -unique $faces]
+  if {[$inst getOrient] == "MY"} { set faces [string map {west east east west} $faces] }
+  return $faces
+}
+# Every west or east pin face meets a channel or a band: the free width in front of it, to the nearest
+# macro beside it or to the core edge, is at least MACRO_CHANNEL. Macros side by side closer than that
+# stand MACRO_STACK_GAP apart, back to back.
+set bad {}
+set facing 0
+foreach inst $macros {
+  set faces [pin_faces $inst]
+  if {[llength $faces] == 0} { lappend bad "[$inst getName] has no signal pin on its outline" }
+  foreach face $faces {
+    if {$face == "north" || $face == "south"} {
+      lappend bad "[$inst getName] has pins on its $face face, which this check does not judge"
+    }
+  }
+  lassign [box_um $inst] x0 y0 x1 y1
+  set free [dict create west [expr {$x0 - $core_llx}] east [expr {$core_urx - $x1}]]
+  set nearest [dict create west "the core edge" east "the core edge"]
+  foreach other $macros {
+    if {$other == $inst} continue
+    lassign [box_um $other] ox0 oy0 ox1 oy1
+    if {![overlaps $y0 $y1 $oy0 $oy1]} continue
+    if {$ox0 + $ox1 < $x0 + $x1} {
+      set side west
+      set width [expr {$x0 - $ox1}]
+    } else {
+      set side east
+      set width [expr {$ox0 - $x1}]
+    }
+    if {$width < [dict get $free $side]} {
+      dict set free $side $width
+      dict set nearest $side [$other getName]
+    }
+    # each pair once, from its western macro
+    if {$side == "east" && $width < $channel - $tolerance} {
+      set other_faces [pin_faces $other]
+      if {abs($width - $stack_gap) > $tolerance} {
+        lappend bad [format "%s and %s stand %.2f um apart side by side" [$inst getName] [$other getName] $width]
+      } elseif {[lsearch $faces east] >= 0 || [lsearch $other_faces west] >= 0} {
+        lappend bad [format "%s (%s) and %s (%s) stand %.2f um apart, not back to back" \
+          [$inst getName] [$inst getOrient] [$other getName] [$other getOrient] $width]
+      }
+    }
+  }
+  foreach face {west east} {
+    if {[lsearch $faces $face] < 0} continue
+    incr facing
+    if {[dict get $free $face] < $channel - $tolerance} {
+      lappend bad [format "%s (%s) has %.2f um in front of its %s pin face, to %s" \
+        [$inst getName] [$inst getOrient] [dict get $free $face] $face [dict get $nearest $face]]
+    }
+  }
+}
+result [expr {[llength $bad] == 0}] pin_faces \
+  [expr {[llength $bad] ? [join [lrange $bad 0 9] "; "] : "$facing pin faces meet a channel or band of $channel um or more, macros closer side by side stand back to back"}]
+
+# EDGES AND KEEP-OUTS
 set bad {}
 foreach inst $macros {
   lassign [box_um $inst] x0 y0 x1 y1
@@ -132,21 +295,9 @@ foreach inst $macros {
   }
   foreach {gap side} [list [expr {$x0 - $core_llx}] west [expr {$y0 - $core_lly}] south \
                            [expr {$core_urx - $x1}] east [expr {$core_ury - $y1}] north] {
-    if {$gap > $tolerance && $gap < [setting MACRO_CHANNEL] - $tolerance} {
+    if {$gap > $tolerance && $gap < $channel - $tolerance} {
       lappend bad [format "%s %.2f um from the %s edge" [$inst getName] $gap $side]
     }
-  }
-}
-foreach inst $tags {
-  lassign [box_um $inst] x0 y0 x1 y1
-  if {$y1 < $core_ury - [um [[$inst getMaster] getHeight]] - [setting MACRO_STACK_GAP] - 2 * $tolerance} {
-    lappend bad "[$inst getName] is not in a stack flush with the north edge"
-  }
-}
-foreach inst $banks {
-  lassign [box_um $inst] x0 y0 x1 y1
-  if {$y0 > $core_lly + 3 * ([um [[$inst getMaster] getHeight]] + [setting MACRO_STACK_GAP]) + 2 * $tolerance} {
-    lappend bad "[$inst getName] is not in a stack flush with the south edge"
   }
 }
 for {set i 0} {$i < [llength $macros]} {incr i} {
@@ -158,7 +309,7 @@ for {set i 0} {$i < [llength $macros]} {incr i} {
     set gap [expr {max($gap_x, $gap_y)}]
     if {$gap < -$tolerance} {
       lappend bad "[[lindex $macros $i] getName] overlaps [[lindex $macros $j] getName]"
-    } elseif {abs($gap - [setting MACRO_STACK_GAP]) > $tolerance && $gap < [setting MACRO_CHANNEL] - $tolerance} {
+    } elseif {abs($gap - $stack_gap) > $tolerance && $gap < $channel - $tolerance} {
       lappend bad [format "%s and %s are %.2f um apart" [[lindex $macros $i] getName] [[lindex $macros $j] getName] $gap]
     }
   }
@@ -175,11 +326,19 @@ foreach inst $cells {
 }
 if {$inside > 0} { lappend bad "$inside cells lie on macros" }
 result [expr {[llength $bad] == 0}] keep_outs \
-  [expr {[llength $bad] ? [join [lrange $bad 0 9] "; "] : "stacked macros stand [setting MACRO_STACK_GAP] um apart, stacks [setting MACRO_CHANNEL] um, flush stacks, logic band clear"}]
+  [expr {[llength $bad] ? [join [lrange $bad 0 9] "; "] : "macros $stack_gap um or at least $channel um apart, flush with an edge or at least $channel um from it, logic band clear"}]
 
 # PINS: EDGES, LAYERS AND ORDER
 set places [dict create]
-set order_file [file normalize [file join [file dirname [info script]] .. flow pin_order.txt]]
+# PIN_ORDER_FILE names a variant's own pin order; release 1.0's is flow/pin_order.txt.
+set root [file normalize [file join [file dirname [info script]] ..]]
+if {[info exists ::env(PIN_ORDER_FILE)] && [string trim $::env(PIN_ORDER_FILE)] != ""} {
+  set order_file [file normalize [string trim $::env(PIN_ORDER_FILE)]]
+} else {
+  set order_file [file join $root flow pin_order.txt]
+}
+if {![file isfile $order_file]} { error "check_floorplan: no pin order file $order_file" }
+set order_name [expr {[string first $root/ $order_file] == 0 ? [string range $order_file [string length $root/] end] : $order_file}]
 set table [open $order_file]
 while {[gets $table line] >= 0} {
   if {[regexp {^\s*(#|$)} $line]} continue
@@ -291,7 +450,7 @@ result [expr {[llength $bad] == 0}] pin_edges \
 
 foreach name [dict keys $unplaced] { lappend misplaced "$name of the pin order is not a port" }
 result [expr {[llength $misplaced] == 0}] pin_order \
-  [expr {[llength $misplaced] ? "[llength $misplaced] faults: [join [lrange $misplaced 0 9] "; "]" : "$counted ports at their places in the pin order, within half a track"}]
+  [expr {[llength $misplaced] ? "[llength $misplaced] faults: [join [lrange $misplaced 0 9] "; "]" : "$counted ports at their places in $order_name, within half a track"}]
 
 # ROUTING LAYERS
 set bad {}

@@ -1,0 +1,104 @@
+# COMPACT DERIVATIVE (RELEASE 1.3)
+# Release 1.0 at 900 MHz in a slot of the same 2:3 shape and at most 80% of its die. Its RTL is a patched
+# copy of rtl/ (the ID register's layout revision only), its bench and design file are derived from the
+# released ones by replacing the ID value only, and its layout is a variant of the flow with its own
+# settings, floorplan, pin order, build folders and views. Releases 1.0, 1.1 and 1.2 are untouched by it.
+
+COMPACT_PATCH = compact/id_compact.patch
+COMPACT_DIR = build/compact
+COMPACT_SOURCE = $(COMPACT_DIR)/source
+COMPACT_DESIGN = $(COMPACT_DIR)/design.json
+COMPACT_RTL_FILES = $(addprefix $(COMPACT_SOURCE)/,$(RTL_FILES))
+COMPACT_SYNTH_DIR = $(COMPACT_DIR)/synth
+COMPACT_SIGNOFF_CONFIG = signoff/lsu_compact.toml
+COMPACT_NEW_ID = 4c53_5504
+COMPACT_BENCH = python3 -B scripts/grade_bench.py --id $(COMPACT_NEW_ID) --period none \
+	--tb tb --design design.json
+
+.PHONY: compact-source check-compact-bench check-compact-bench-faults compact-synth
+
+compact-source: $(COMPACT_DESIGN)
+
+# The patch may touch rtl/ only; the bench and design file are derived, never patched.
+$(COMPACT_DESIGN): design.json $(COMPACT_PATCH) $(RTL_FILES) $(BENCH_FILES) scripts/grade_bench.py
+	@if grep '^+++ ' $(COMPACT_PATCH) | grep -v '^+++ b/rtl/'; then \
+	  echo "compact-source: $(COMPACT_PATCH) touches files outside rtl/"; exit 1; fi
+	rm -rf $(COMPACT_SOURCE) && mkdir -p $(COMPACT_SOURCE)
+	cp -r rtl $(COMPACT_SOURCE)/
+	patch -d $(COMPACT_SOURCE) -p1 --no-backup-if-mismatch --quiet < $(COMPACT_PATCH)
+	$(COMPACT_BENCH) derive --source $(COMPACT_SOURCE) --out $@.new
+	$(COMPACT_BENCH) check --source $(COMPACT_SOURCE) --out $@.new
+	mv $@.new $@
+
+$(COMPACT_RTL_FILES): $(COMPACT_DESIGN)
+
+check-compact-bench: $(COMPACT_DESIGN)
+	$(COMPACT_BENCH) check --source $(COMPACT_SOURCE) --out $(COMPACT_DESIGN)
+
+# The check on copies that differ by one more line: a loosened cycle limit in the bench, a run dropped
+# from the design file, and a clock period changed in the design file (the derivative keeps 1.111 ns).
+# Each copy names its own folder as the patched copy, so it differs by that line only. Each must fail.
+COMPACT_FAULTS = $(COMPACT_DIR)/faults
+COMPACT_BENCH_FAULTS = $(COMPACT_FAULTS)/derived
+
+check-compact-bench-faults: $(COMPACT_DESIGN)
+	@rm -rf $(COMPACT_BENCH_FAULTS) && mkdir -p $(COMPACT_BENCH_FAULTS)
+	@cp -r $(COMPACT_SOURCE) $(COMPACT_BENCH_FAULTS)/bench && sed 's#"$(COMPACT_SOURCE)/#"$(COMPACT_BENCH_FAULTS)/bench/#' $(COMPACT_DESIGN) > $(COMPACT_BENCH_FAULTS)/bench.json
+	@sed -i '0,/cycle_limit = 6000;/s//cycle_limit = 60000;/' $(COMPACT_BENCH_FAULTS)/bench/tb/lsu_tb_tests.svh
+	@cp -r $(COMPACT_SOURCE) $(COMPACT_BENCH_FAULTS)/design && sed 's#"$(COMPACT_SOURCE)/#"$(COMPACT_BENCH_FAULTS)/design/#' $(COMPACT_DESIGN) > $(COMPACT_BENCH_FAULTS)/design.json
+	@sed -i '/"+test=parity",/d' $(COMPACT_BENCH_FAULTS)/design.json
+	@cp -r $(COMPACT_SOURCE) $(COMPACT_BENCH_FAULTS)/period && sed 's#"$(COMPACT_SOURCE)/#"$(COMPACT_BENCH_FAULTS)/period/#' $(COMPACT_DESIGN) > $(COMPACT_BENCH_FAULTS)/period.json
+	@sed -i '0,/1\.111/s//1.0256/' $(COMPACT_BENCH_FAULTS)/period.json
+	@status=0; for fault in bench design period; do \
+	  if $(COMPACT_BENCH) check --source $(COMPACT_BENCH_FAULTS)/$$fault \
+	       --out $(COMPACT_BENCH_FAULTS)/$$fault.json > $(COMPACT_BENCH_FAULTS)/$$fault.txt 2>&1; then \
+	    echo "check-compact-bench-faults: $$fault: the check passed a changed copy"; status=1; \
+	  else echo "check-compact-bench-faults: $$fault: the check failed, as it must:"; sed -n '2,4p' $(COMPACT_BENCH_FAULTS)/$$fault.txt; fi; \
+	done; exit $$status
+
+# SYNTHESIS OF THE DERIVATIVE
+# Release 1.0's synthesis (its 900 MHz constraints) of the patched copy: the frozen netlist with the new ID.
+compact-synth: $(COMPACT_SYNTH_DIR)/$(TOP).v
+
+ifneq ($(SYNTH_DIR),$(COMPACT_SYNTH_DIR))
+$(COMPACT_SYNTH_DIR)/$(TOP).v: $(COMPACT_DESIGN)
+	$(MAKE) --no-print-directory synth SYNTH_DIR=$(COMPACT_SYNTH_DIR) SYNTH_RTL_FILES='$(COMPACT_RTL_FILES)'
+endif
+
+# LAYOUT OF THE DERIVATIVE
+# A variant of the flow with its own settings (flow/compact/config.mk), scripts and pin order. The macro
+# arrangement is a setting; each candidate of the trial has a variant of its own (compact_<name>).
+COMPACT_FLOW_CONFIG = $(abspath flow/compact/config.mk)
+COMPACT_ARRANGEMENT ?= pipes
+COMPACT_VARIANT ?= compact
+COMPACT_EXTRA = $(sort $(wildcard flow/compact/*.tcl flow/compact/*.txt))
+COMPACT_FLOW = $(MAKE) --no-print-directory FLOW_VARIANT=$(COMPACT_VARIANT) FLOW_CONFIG=$(COMPACT_FLOW_CONFIG) \
+	SYNTH_NETLIST=$(COMPACT_SYNTH_DIR)/$(TOP).v MACRO_ARRANGEMENT=$(COMPACT_ARRANGEMENT) \
+	FLOW_EXTRA_SCRIPTS='$(COMPACT_EXTRA)'
+COMPACT_RESULTS = $(FLOW_BUILD)/results/asap7/$(TOP)/$(COMPACT_VARIANT)
+COMPACT_MACRO_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,fakeram_256x64.lef fakeram7_64x256.lef)
+
+.PHONY: compact-place compact-cts compact-grt compact-route compact-final compact-trial
+
+compact-place: $(COMPACT_SYNTH_DIR)/$(TOP).v
+	$(COMPACT_FLOW) place
+	$(COMPACT_FLOW) place-report
+compact-cts compact-grt compact-route compact-final: $(COMPACT_SYNTH_DIR)/$(TOP).v
+	$(COMPACT_FLOW) $(subst compact-,,$@)
+
+# TRIAL OF AN ARRANGEMENT
+# make compact-trial COMPACT_ARRANGEMENT=stacks: the frozen netlist with the ID patch through placement,
+# clock tree and global route in variant compact_stacks, at stock routing reserves, without the tag face
+# blockage and with release 1.0's clock steps, then the slack by start and end group at both corners.
+# COMPACT_TRIAL_SETTINGS= runs the derivative's own settings instead.
+COMPACT_TRIAL_SETTINGS ?= UPPER_LAYER_ADJUSTMENT=0.25 ESCAPE_LAYER_ADJUSTMENT=0.25 TAG_FACE_DENSITY=100 \
+	GATE_DELAY_ROUNDS=1 GATE_DELAY_LATE= PORT_REGISTER_EARLY=
+COMPACT_TRIAL_VARIANT ?= compact_$(COMPACT_ARRANGEMENT)
+
+compact-trial: $(COMPACT_SYNTH_DIR)/$(TOP).v
+	$(MAKE) --no-print-directory compact-place compact-grt COMPACT_VARIANT=$(COMPACT_TRIAL_VARIANT) $(COMPACT_TRIAL_SETTINGS)
+	$(MAKE) --no-print-directory slack-groups GROUPS_VARIANT=$(COMPACT_TRIAL_VARIANT) GROUPS_STAGE=5_1_grt \
+	  GROUPS_SDC=$(FUNC_SDC)
+	python3 -B scripts/arrangement_report.py $(FLOW_BUILD)/results/asap7/$(TOP)/$(COMPACT_TRIAL_VARIANT)/3_place.def \
+	  $(COMPACT_MACRO_LEFS) > $(FLOW_BUILD)/work_$(COMPACT_TRIAL_VARIANT)/arrangement.txt
+	cat $(FLOW_BUILD)/work_$(COMPACT_TRIAL_VARIANT)/arrangement.txt
