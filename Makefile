@@ -46,8 +46,9 @@ bench:
 early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) -j $(THREADS) --out build/signoff/early
 
-# The routed layouts of the three releases (1.0, its 1.1 ECO and the 1.2 speed grade), their hand-off
-# views, sign-off of each and the project's own checks on each. The three sign-off runs go side by side,
+# The routed layouts of the four releases (1.0, its 1.1 ECO, the 1.2 speed grade and the 1.3 compact
+# derivative), their hand-off views, sign-off of each and the project's own checks on each. The four
+# sign-off runs go side by side,
 # each with SIGNOFF_JOBS jobs and a log of its own, while the own checks run. Every step runs, and the
 # target fails at the end if any of them failed.
 FINAL_DIR = build/flow/results/asap7/$(TOP)/base
@@ -58,7 +59,7 @@ ECO_FINAL_DIR = build/flow/results/asap7/$(TOP)/eco
 
 # SIGNOFF_FLAGS passes --record or --release to the sign-off runs.
 SIGNOFF_FLAGS ?=
-SIGNOFF_JOBS ?= 5
+SIGNOFF_JOBS ?= 4
 
 # own checks on a routed layout: results folder, RTL, checks folder, synthesized netlist
 # The four-state check takes the synthesized netlist here, because in the routed one scan_out shows the last
@@ -79,19 +80,21 @@ mkdir -p build/signoff; \
 signoff run $(1) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out build/signoff/$(2) > build/signoff/$(2).log 2>&1 &
 endef
 
-SIGNOFF_NAMES = lsu lsu_eco lsu_975
+SIGNOFF_NAMES = lsu lsu_eco lsu_975 lsu_compact
 
-signoff: final views eco-final eco-views grade-views
+signoff: final views eco-final eco-views grade-views compact-views
 	@status=0; \
 	$(call signoff_background,$(SIGNOFF_CONFIG),full) full=$$!; \
 	$(call signoff_background,$(ECO_SIGNOFF_CONFIG),eco) eco=$$!; \
 	$(call signoff_background,$(GRADE_SIGNOFF_CONFIG),g975) grade=$$!; \
+	$(call signoff_background,$(COMPACT_SIGNOFF_CONFIG),compact) compact=$$!; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
 	$(call own_checks,$(FINAL_DIR),$(RTL_FILES),build/checks,$(SYNTH_DIR)/$(TOP).v) \
 	$(call own_checks,$(ECO_FINAL_DIR),$(ECO_RTL_FILES),build/checks/eco,$(ECO_SYNTH_DIR)/$(TOP).v) \
 	$(MAKE) --no-print-directory grade-checks || status=1; \
-	wait $$full || status=1; wait $$eco || status=1; wait $$grade || status=1; \
-	for run in full eco g975; do echo "== sign-off $$run"; cat build/signoff/$$run.log; done; \
+	$(MAKE) --no-print-directory compact-checks || status=1; \
+	wait $$full || status=1; wait $$eco || status=1; wait $$grade || status=1; wait $$compact || status=1; \
+	for run in full eco g975 compact; do echo "== sign-off $$run"; cat build/signoff/$$run.log; done; \
 	if test "$(SIGNOFF_FLAGS)" = "--record"; then for name in $(SIGNOFF_NAMES); do \
 	  grep -q "^$$name,setup_slack_ns," runs/signoff.csv || { echo "signoff: no record of $$name in runs/signoff.csv"; status=1; }; \
 	done; fi; \
@@ -109,6 +112,8 @@ test:
 	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench -j $(THREADS) --out build/signoff/ci-eco-bench
 	$(MAKE) grade-source check-grade-bench-faults
 	signoff run $(GRADE_SIGNOFF_CONFIG) --only lock,design,bench -j $(THREADS) --out build/signoff/ci-grade-bench
+	$(MAKE) compact-source check-compact-bench-faults
+	signoff run $(COMPACT_SIGNOFF_CONFIG) --only lock,design,bench -j $(THREADS) --out build/signoff/ci-compact-bench
 	$(MAKE) synth
 	$(MAKE) place FLOW_THREADS=$(THREADS)
 	$(MAKE) check-floorplan FLOW_THREADS=$(THREADS)

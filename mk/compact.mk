@@ -102,3 +102,62 @@ compact-trial: $(COMPACT_SYNTH_DIR)/$(TOP).v
 	python3 -B scripts/arrangement_report.py $(FLOW_BUILD)/results/asap7/$(TOP)/$(COMPACT_TRIAL_VARIANT)/3_place.def \
 	  $(COMPACT_MACRO_LEFS) > $(FLOW_BUILD)/work_$(COMPACT_TRIAL_VARIANT)/arrangement.txt
 	cat $(FLOW_BUILD)/work_$(COMPACT_TRIAL_VARIANT)/arrangement.txt
+
+# HAND-OFF VIEWS OF THE DERIVATIVE
+# Release 1.0's views, from the derivative's routed layout, in a folder of their own. The abstract is
+# written in the derivative's pin order and checked against it.
+COMPACT_PIN_ORDER = flow/compact/pin_order_$(COMPACT_ARRANGEMENT).txt
+COMPACT_FINAL_VARIANT ?= $(COMPACT_VARIANT)
+COMPACT_FINAL_RESULTS = $(FLOW_BUILD)/results/asap7/$(TOP)/$(COMPACT_FINAL_VARIANT)
+COMPACT_VIEWS = $(FLOW_BUILD)/views_compact
+COMPACT_LAYOUT_RUN ?= compact-1
+COMPACT_ID = $(call id_value,$(COMPACT_SOURCE)/rtl/lsu_config.sv)
+
+.PHONY: compact-views compact-checks compact-picture compact-pin-table compact-pin-table-check
+
+compact-views: compact-final
+	$(COMPACT_FLOW) views VIEWS_RESULTS=$(COMPACT_FINAL_RESULTS) VIEWS_DIR=$(COMPACT_VIEWS) \
+	  VIEWS_WORK=$(FLOW_BUILD)/views_compact_work LAYOUT_RUN=$(COMPACT_LAYOUT_RUN) PIN_ORDER=$(COMPACT_PIN_ORDER) \
+	  LAYOUT_DERIVATIVE="release 1.3, compact derivative (die 172.692 x 258.93 um, 900 MHz, arrangement $(COMPACT_ARRANGEMENT)), ID register 0x$(COMPACT_ID)"
+
+# OWN CHECKS ON THE DERIVATIVE'S LAYOUT
+# As for release 1.0, with the derivative's settings, pin order and utilization window, on the placed and
+# the routed layout, and the four-state check also on the routed netlist, where scan_out is reported but
+# not judged (the last flop of each chain).
+compact-checks:
+	@status=0; \
+	$(COMPACT_FLOW) check-floorplan CHECK_DEF=$(COMPACT_RESULTS)/3_place.def || status=1; \
+	$(COMPACT_FLOW) check-floorplan CHECK_DEF=$(COMPACT_FINAL_RESULTS)/6_final.def || status=1; \
+	$(COMPACT_FLOW) scan-shift PLACED_NETLIST=$(COMPACT_FINAL_RESULTS)/6_final.v CHECKS_DIR=build/checks/compact || status=1; \
+	$(COMPACT_FLOW) xprop xprop-netlist XPROP_RTL='$(COMPACT_RTL_FILES)' XPROP_NETLIST=$(COMPACT_SYNTH_DIR)/$(TOP).v \
+	  CHECKS_DIR=build/checks/compact || status=1; \
+	$(COMPACT_FLOW) xprop-netlist XPROP_NETLIST=$(COMPACT_FINAL_RESULTS)/6_final.v XPROP_ARGS=+scan_out_is_data \
+	  XPROP_LOG=xprop_routed.log CHECKS_DIR=build/checks/compact || status=1; \
+	$(COMPACT_FLOW) insertion-delay CLOCK_TREE_DEF=$(COMPACT_FINAL_RESULTS)/6_final.def \
+	  CLOCK_TREE_SPEF=$(COMPACT_FINAL_RESULTS)/6_final_slow.spef CHECKS_DIR=build/checks/compact || status=1; \
+	$(COMPACT_FLOW) vt-mix VT_MIX_INPUT=$(COMPACT_FINAL_RESULTS)/6_final.def || status=1; \
+	exit $$status
+
+# PICTURE OF THE DERIVATIVE'S LAYOUT
+compact_variable = $(shell $(COMPACT_FLOW) flow-variable VARIABLE=$(1))
+
+compact-picture: compact-final
+	DEF_FILE=$(COMPACT_FINAL_RESULTS)/6_final.def PICTURE_FILE=$(FLOW_BUILD)/lsu_compact_route.png HIDDEN_LAYERS="M1 V1 M8 V8" \
+	CELL_LEFS="$(call compact_variable,SC_LEF) $(call compact_variable,ADDITIONAL_LEFS)" \
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash -threads $(FLOW_THREADS) $(abspath flow/picture.tcl) \
+	  > $(FLOW_BUILD)/compact_picture.log 2>&1
+	convert $(FLOW_BUILD)/lsu_compact_route.png -resize 480x -colors 64 $(FLOW_BUILD)/lsu_compact_route_small.png
+
+# PIN TABLE OF THE DERIVATIVE
+COMPACT_PIN_TABLE_DOC = doc/pin_table_compact.rst
+COMPACT_PIN_TABLE_ARGS = compact-pin-table "Pin order of the compact derivative"
+
+compact-pin-table:
+	python3 -B scripts/pin_table.py $(COMPACT_PIN_ORDER) $(COMPACT_PIN_TABLE_DOC) $(COMPACT_PIN_TABLE_ARGS)
+
+compact-pin-table-check:
+	@mkdir -p $(PINS_DIR)
+	@python3 -B scripts/pin_table.py $(COMPACT_PIN_ORDER) $(PINS_DIR)/pin_table_compact.rst $(COMPACT_PIN_TABLE_ARGS) > /dev/null
+	@diff -u $(COMPACT_PIN_TABLE_DOC) $(PINS_DIR)/pin_table_compact.rst \
+	  && echo "compact-pin-table-check: $(COMPACT_PIN_TABLE_DOC) matches $(COMPACT_PIN_ORDER)" \
+	  || { echo "compact-pin-table-check: $(COMPACT_PIN_TABLE_DOC) is out of date, run make compact-pin-table"; exit 1; }

@@ -75,6 +75,7 @@ def main():
     run = os.environ["LAYOUT_RUN"]
     eco = os.environ.get("LAYOUT_ECO", "").strip()
     grade = os.environ.get("LAYOUT_GRADE", "").strip()
+    derivative = os.environ.get("LAYOUT_DERIVATIVE", "").strip()
     commit = os.environ.get("COMMIT", "")
     commit_id = os.environ.get("COMMIT_ID", "")
     if not commit or not commit_id:
@@ -92,6 +93,8 @@ def main():
     ]
     if grade:
         lines.append(f"Grade: {grade}")
+    if derivative:
+        lines.append(f"Derivative: {derivative}")
     if eco:
         lines.append(f"ECO: {eco}")
     if changed:
