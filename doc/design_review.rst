@@ -9,7 +9,8 @@ architecture after those fixes, DR-18 to DR-21 from a reading of the first full
 layout, DR-22 from the same review of the ECO for release 1.1, and DR-23 to DR-28 from a
 review of the plan and limits of the 975 MHz speed grade (release 1.2). DR-29 to DR-31 are
 the closure steps of that grade which changed the design, each with the report that gave
-its reason. Runs are named by the testbench's ``+test`` name. The fixes are part of
+its reason. DR-32 to DR-36 come from a review of the plan of the compact derivative
+(release 1.3), and DR-37 and DR-38 are its closure steps that changed the design. Runs are named by the testbench's ``+test`` name. The fixes are part of
 *Gallinule-LSU specification* and *Gallinule-LSU interface*.
 
 .. list-table::
@@ -296,3 +297,71 @@ its reason. Runs are named by the testbench's ``+test`` name. The fixes are part
        The skewed hit flags then capture 26 to 28 ps later (298 to 309 ps at SS), and
        sign-off's port register check still passed (33.2 ps from the mean, bar 51.3 ps).
      - runs/g975-5.rst; sign-off of the grade (slack +3.3 ps, clocks, equiv, lvs, drc)
+   * - DR-32
+     - Compact derivative: the plan kept every target of 1.0 but the outline, yet 1.0's 53%
+       starting utilization fixes the outline. The frozen netlist (7,943 um2 of cells after
+       scan, 20,572 um2 of macros) fills 66.5% of the largest core that the slot allows, and
+       the floorplan check's window for 1.0 (52 to 61%) fails it.
+     - high
+     - The derivative's outline replaces the 53% starting utilization (66.5% at freeze). Its
+       settings give the floorplan check a window of its own (65.5 to 74.5%), and 1.0 keeps
+       53%.
+     - ``make compact-checks`` (floorplan check on the placed and routed derivative); die
+       area and aspect goals of ``signoff/lsu_compact.toml``
+   * - DR-33
+     - Compact derivative: the floorplan script rounds both core sides up to whole sites and
+       rows, so a core of 168.38 x 254.73 um becomes 3,119 by 944 and the die 44,775.8 um2,
+       over the 44,738 um2 limit.
+     - high
+     - The derivative's outline is set in sites and rows (3,118 by 943, die 44,715.1 um2),
+       and its floorplan step (``flow/compact/floorplan.tcl``) stops when the die would
+       exceed the limit or leave 1.47 to 1.53 in height over width.
+     - ``make check-compact-outline-faults`` (the step stops on a core one row too tall);
+       die area goal of the derivative's sign-off
+   * - DR-34
+     - Compact derivative: the SRAMs block M1 to M4 over their area, so M2 to M4 exist only in
+       the 22,297 um2 that the macros leave against 33,285 um2 in 1.0, and demand per unit of
+       area there rises by a third, with 1.0's reserves already cut.
+     - high
+     - Each candidate arrangement went through global route with the frozen netlist at stock
+       reserves first, with overflow per layer and the free width in front of each tag face
+       recorded before one was chosen (DR-37).
+     - runs/compact-trial.rst; routing check of the derivative's sign-off
+   * - DR-35
+     - Compact derivative: the plan gave 263.5 um for 1.0's bank and tag stacks above each
+       other, but the macro script stops when the gap between them is under 14 um, so the
+       arrangement needs 277.5 um.
+     - low
+     - The plan gives 277.5 um; the conclusion (1.0's arrangement does not fit 254.61 um)
+       stands. The derivative's macro script stops when its rows stand under 14 um apart.
+     - ``flow/macros.tcl`` and ``flow/compact/macros.tcl`` (their stop on a short channel)
+   * - DR-36
+     - Compact derivative: the plan expected distances to shrink by 11%, but the 16 bank
+       SRAMs and their channels fix the bank field's area, so the farthest bank comes only
+       3 to 5% closer.
+     - low
+     - Each candidate was judged from a trial placement with its tag-to-farthest-bank and
+       bank-to-funnel distances and its slack by start and end group. In the chosen
+       arrangement the farthest bank is 279.1 um from a tag face (1.0: 301.4 um, measured
+       the same way) and 161.7 um from a funnel (1.0: 172.1 um).
+     - runs/compact-trial.rst (``scripts/arrangement_report.py``)
+   * - DR-37
+     - Compact derivative, closure: at stock reserves both arrangements overflowed on M6 in
+       front of the tag faces (pipes 711 tracks, stacks 2,006), where each tag SRAM brings
+       about 520 pins out of a 46.8 um face.
+     - medium
+     - The derivative takes the arrangement "pipes" and release 1.0's reserves (0.15 on M5
+       and M7, 0.08 on M6) with its partial blockage in front of each tag face. Overflow at
+       global route fell to 26 tracks and the detailed router ended with no violation.
+     - runs/compact-trial.rst; compact-1 (detailed route); routing and DRC checks of the
+       derivative's sign-off
+   * - DR-38
+     - Compact derivative, closure: with 1.0's clock steps the store queue's hit flags and
+       clock gate enables, which capture from the completion port, missed by up to 84 ps
+       after the clock tree (234 endpoints), the cone that also limits 1.0 and the grade.
+     - high
+     - The derivative's settings take the grade's clock steps (DR-30): up to three bounded
+       rounds of clock gate delay and a delay buffer on early port registers that miss. At
+       global route three endpoints missed by up to 6.3 ps, and the routed layout met setup.
+       The RTL is unchanged apart from the ID value.
+     - runs/compact-trial.rst; compact-1; slack and clocks checks of the derivative's sign-off
