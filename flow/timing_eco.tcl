@@ -2,8 +2,9 @@
 # The last setup and hold misses of a routed layout are repaired on its database, with the parasitics of
 # its own extraction, and only the nets whose pins changed are routed again.
 # Environment: START_DB, ECO_DB, SDC_FILE, SLOW_LIB_FILES, FAST_LIB_FILES, SLOW_SPEF, FAST_SPEF,
-# SETUP_MARGIN and HOLD_MARGIN (ps), optionally USEFUL_SKEW_BUFFER and USEFUL_SKEW_KEEP (ps), LAYOUT_SCRIPTS, REPORTS_DIR, FILL_CELLS, the routing layers and the
-# global route adjustments that global_route_pre.tcl reads.
+# SETUP_MARGIN and HOLD_MARGIN (ps), optionally USEFUL_SKEW_BUFFER and USEFUL_SKEW_KEEP (ps) and SLEW_MARGIN
+# (percent), LAYOUT_SCRIPTS, REPORTS_DIR, FILL_CELLS, the routing layers and the global route adjustments
+# that global_route_pre.tcl reads.
 foreach name {START_DB ECO_DB SDC_FILE SLOW_LIB_FILES FAST_LIB_FILES SLOW_SPEF FAST_SPEF SETUP_MARGIN HOLD_MARGIN
               LAYOUT_SCRIPTS REPORTS_DIR FILL_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER} {
   if {![info exists ::env($name)] || $::env($name) eq ""} { error "timing_eco: $name is not set" }
@@ -72,6 +73,12 @@ if {[info exists ::env(USEFUL_SKEW_BUFFER)] && $::env(USEFUL_SKEW_BUFFER) ne ""}
     incr count [llength $pins]
   }
   puts "timing_eco: $count registers on $index clock nets take a delay buffer on their clock"
+}
+# SLEW
+# With SLEW_MARGIN set, pins whose slew from the extraction comes within that share of the limit are
+# repaired first, since sign-off's extraction reads slower edges than the flow's estimates.
+if {[info exists ::env(SLEW_MARGIN)] && $::env(SLEW_MARGIN) ne ""} {
+  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(SLEW_MARGIN)
 }
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -sequence {size buffer unbuffer swap vt_swap} -skip_placing_again
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -hold_missed_only

@@ -101,3 +101,19 @@ TT_LIBS = $(foreach vt,LVT RVT SLVT,$(foreach kind,SEQ INVBUF SIMPLE AO OA,\
 vt-leakage:
 	@test -n "$(TT_LIBS)" || { echo "vt-leakage: no typical Liberty files in the kit"; exit 1; }
 	python3 scripts/leakage_by_vt.py $(VT_LEAKAGE_INPUT) $(TT_LIBS)
+
+# SRAM CLOCK ARRIVAL
+# A report, not a check: the clock arrival at each SRAM's clock pin against the mean of the registers of
+# clk, at the slow corner of a routed layout: make sram-clock SRAM_CLOCK_RESULTS=build/flow/results/...
+SRAM_CLOCK_RESULTS ?= $(FINAL_DIR)
+
+.PHONY: sram-clock
+
+sram-clock:
+	@mkdir -p $(CHECKS_DIR)
+	DEF_FILE=$(SRAM_CLOCK_RESULTS)/6_final.def SPEF_FILE=$(SRAM_CLOCK_RESULTS)/6_final_slow.spef SDC_FILE=$(abspath $(FUNC_SDC)) \
+	TECH_LEF="$(call flow_variable,TECH_LEF)" CELL_LEFS="$(call flow_variable,SC_LEF) $(call flow_variable,ADDITIONAL_LEFS)" \
+	LIB_FILES="$(call corner_libs,slow)" \
+	  $(ROUTER) -exit -no_splash -threads 2 $(abspath scripts/sram_clock.tcl) > $(CHECKS_DIR)/sram_clock.log 2>&1 \
+	  || { tail -3 $(CHECKS_DIR)/sram_clock.log; exit 1; }
+	@sed -n '/^SRAM CLOCK ARRIVAL/,$$p' $(CHECKS_DIR)/sram_clock.log

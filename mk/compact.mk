@@ -12,6 +12,7 @@ COMPACT_RTL_FILES = $(addprefix $(COMPACT_SOURCE)/,$(RTL_FILES))
 COMPACT_SYNTH_DIR = $(COMPACT_DIR)/synth
 COMPACT_SIGNOFF_CONFIG = signoff/lsu_compact.toml
 COMPACT_NEW_ID = 4c53_5504
+COMPACT_BENCH_FILES = $(sort $(wildcard tb/*.sv tb/*.svh tb/models/*.sv tb/models/*.svh))
 COMPACT_BENCH = python3 -B scripts/grade_bench.py --id $(COMPACT_NEW_ID) --period none \
 	--tb tb --design design.json
 
@@ -20,7 +21,7 @@ COMPACT_BENCH = python3 -B scripts/grade_bench.py --id $(COMPACT_NEW_ID) --perio
 compact-source: $(COMPACT_DESIGN)
 
 # The patch may touch rtl/ only; the bench and design file are derived, never patched.
-$(COMPACT_DESIGN): design.json $(COMPACT_PATCH) $(RTL_FILES) $(BENCH_FILES) scripts/grade_bench.py
+$(COMPACT_DESIGN): design.json $(COMPACT_PATCH) $(RTL_FILES) $(COMPACT_BENCH_FILES) scripts/grade_bench.py
 	@if grep '^+++ ' $(COMPACT_PATCH) | grep -v '^+++ b/rtl/'; then \
 	  echo "compact-source: $(COMPACT_PATCH) touches files outside rtl/"; exit 1; fi
 	rm -rf $(COMPACT_SOURCE) && mkdir -p $(COMPACT_SOURCE)
@@ -104,10 +105,10 @@ compact-trial: $(COMPACT_SYNTH_DIR)/$(TOP).v
 	cat $(FLOW_BUILD)/work_$(COMPACT_TRIAL_VARIANT)/arrangement.txt
 
 # HAND-OFF VIEWS OF THE DERIVATIVE
-# Release 1.0's views, from the derivative's routed layout, in a folder of their own. The abstract is
+# Release 1.0's views, from the derivative's routed layout after its ECO, in a folder of their own. The abstract is
 # written in the derivative's pin order and checked against it.
 COMPACT_PIN_ORDER = flow/compact/pin_order_$(COMPACT_ARRANGEMENT).txt
-COMPACT_FINAL_VARIANT ?= $(COMPACT_VARIANT)
+COMPACT_FINAL_VARIANT ?= $(COMPACT_VARIANT)e
 COMPACT_FINAL_RESULTS = $(FLOW_BUILD)/results/asap7/$(TOP)/$(COMPACT_FINAL_VARIANT)
 COMPACT_VIEWS = $(FLOW_BUILD)/views_compact
 COMPACT_LAYOUT_RUN ?= compact-1
@@ -115,7 +116,7 @@ COMPACT_ID = $(call id_value,$(COMPACT_SOURCE)/rtl/lsu_config.sv)
 
 .PHONY: compact-views compact-checks compact-picture compact-pin-table compact-pin-table-check
 
-compact-views: compact-final
+compact-views: compact-eco-final
 	$(COMPACT_FLOW) views VIEWS_RESULTS=$(COMPACT_FINAL_RESULTS) VIEWS_DIR=$(COMPACT_VIEWS) \
 	  VIEWS_WORK=$(FLOW_BUILD)/views_compact_work LAYOUT_RUN=$(COMPACT_LAYOUT_RUN) PIN_ORDER=$(COMPACT_PIN_ORDER) \
 	  LAYOUT_DERIVATIVE="release 1.3, compact derivative (die 172.692 x 258.93 um, 900 MHz, arrangement $(COMPACT_ARRANGEMENT)), ID register 0x$(COMPACT_ID)"
@@ -141,7 +142,7 @@ compact-checks:
 # PICTURE OF THE DERIVATIVE'S LAYOUT
 compact_variable = $(shell $(COMPACT_FLOW) flow-variable VARIABLE=$(1))
 
-compact-picture: compact-final
+compact-picture: compact-eco-final
 	DEF_FILE=$(COMPACT_FINAL_RESULTS)/6_final.def PICTURE_FILE=$(FLOW_BUILD)/lsu_compact_route.png HIDDEN_LAYERS="M1 V1 M8 V8" \
 	CELL_LEFS="$(call compact_variable,SC_LEF) $(call compact_variable,ADDITIONAL_LEFS)" \
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash -threads $(FLOW_THREADS) $(abspath flow/picture.tcl) \
@@ -161,3 +162,47 @@ compact-pin-table-check:
 	@diff -u $(COMPACT_PIN_TABLE_DOC) $(PINS_DIR)/pin_table_compact.rst \
 	  && echo "compact-pin-table-check: $(COMPACT_PIN_TABLE_DOC) matches $(COMPACT_PIN_ORDER)" \
 	  || { echo "compact-pin-table-check: $(COMPACT_PIN_TABLE_DOC) is out of date, run make compact-pin-table"; exit 1; }
+
+# ELECTRICAL AND TIMING ECO ON THE ROUTED DERIVATIVE
+# Run compact-1 left five hold delay cells whose output slew in the extraction was 324 to 344 ps against
+# the 320 ps limit. The scripted ECO of the grade (flow/timing_eco.tcl) repairs slew and capacitance
+# within 10% of their limits first, then setup and hold, on the routed database, and its result is the
+# start of the finishing stage of a variant of its own.
+COMPACT_ECO_VARIANT = $(COMPACT_VARIANT)e
+COMPACT_ECO_RESULTS = $(FLOW_BUILD)/results/asap7/$(TOP)/$(COMPACT_ECO_VARIANT)
+COMPACT_ECO_REPORTS = $(FLOW_BUILD)/reports/asap7/$(TOP)/$(COMPACT_ECO_VARIANT)
+COMPACT_ECO_SLEW_MARGIN ?= 10
+COMPACT_ECO_SETUP_MARGIN ?= 5
+COMPACT_ECO_HOLD_MARGIN ?= 8
+
+.PHONY: compact-eco compact-eco-final
+
+compact-eco: compact-final
+	$(MAKE) --no-print-directory $(COMPACT_ECO_RESULTS)/6_1_fill.odb
+
+ifneq ($(FLOW_VARIANT),$(COMPACT_ECO_VARIANT))
+$(COMPACT_ECO_RESULTS)/6_1_fill.odb: $(COMPACT_RESULTS)/6_final.gds flow/timing_eco.tcl
+	rm -rf $(COMPACT_ECO_RESULTS) $(COMPACT_ECO_REPORTS) $(FLOW_BUILD)/logs/asap7/$(TOP)/$(COMPACT_ECO_VARIANT) \
+	  $(FLOW_BUILD)/objects/asap7/$(TOP)/$(COMPACT_ECO_VARIANT)
+	mkdir -p $(COMPACT_ECO_RESULTS) $(COMPACT_ECO_REPORTS)
+	START_DB=$(COMPACT_RESULTS)/6_final.odb ECO_DB=$(COMPACT_ECO_RESULTS)/eco.odb SDC_FILE=$(abspath $(FUNC_SDC)) \
+	SLOW_LIB_FILES="$(call compact_variable,SLOW_LIB_FILES)" FAST_LIB_FILES="$(call compact_variable,FAST_LIB_FILES)" \
+	SLOW_SPEF=$(COMPACT_RESULTS)/6_final_slow.spef FAST_SPEF=$(COMPACT_RESULTS)/6_final_fast.spef \
+	SETUP_MARGIN=$(COMPACT_ECO_SETUP_MARGIN) HOLD_MARGIN=$(COMPACT_ECO_HOLD_MARGIN) SLEW_MARGIN=$(COMPACT_ECO_SLEW_MARGIN) \
+	LAYOUT_SCRIPTS=$(abspath flow) REPORTS_DIR=$(COMPACT_ECO_REPORTS) FILL_CELLS="$(call compact_variable,FILL_CELLS)" \
+	MIN_ROUTING_LAYER=$(call compact_variable,MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(call compact_variable,MAX_ROUTING_LAYER) \
+	MIN_CLK_ROUTING_LAYER=$(call compact_variable,MIN_CLK_ROUTING_LAYER) \
+	UPPER_LAYER_ADJUSTMENT=$(call compact_variable,UPPER_LAYER_ADJUSTMENT) \
+	ESCAPE_LAYER_ADJUSTMENT=$(call compact_variable,ESCAPE_LAYER_ADJUSTMENT) \
+	  $(ROUTER) -exit -no_splash -threads $(FLOW_THREADS) $(abspath flow/timing_eco.tcl) > $(FLOW_BUILD)/$(COMPACT_ECO_VARIANT).log 2>&1 \
+	  || { tail -20 $(FLOW_BUILD)/$(COMPACT_ECO_VARIANT).log; exit 1; }
+	grep '^timing_eco:' $(FLOW_BUILD)/$(COMPACT_ECO_VARIANT).log
+	cp $(COMPACT_RESULTS)/6_final.sdc $(COMPACT_ECO_RESULTS)/6_1_fill.sdc
+	mv $(COMPACT_ECO_RESULTS)/eco.odb $(COMPACT_ECO_RESULTS)/6_1_fill.odb
+
+compact-eco-final: compact-eco
+	$(MAKE) --no-print-directory $(COMPACT_ECO_RESULTS)/6_final.gds
+
+$(COMPACT_ECO_RESULTS)/6_final.gds: $(COMPACT_ECO_RESULTS)/6_1_fill.odb
+	$(subst FLOW_VARIANT=$(COMPACT_VARIANT),FLOW_VARIANT=$(COMPACT_ECO_VARIANT),$(COMPACT_FLOW)) flow-finish-eco
+endif

@@ -7,8 +7,8 @@ design = "build/compact/design.json"
 
 [files]
 synth = "build/compact/synth/lsu.v"
-def = "build/flow/results/asap7/lsu/compact/6_final.def"
-gds = "build/flow/results/asap7/lsu/compact/6_final.gds"
+def = "build/flow/results/asap7/lsu/compacte/6_final.def"
+gds = "build/flow/results/asap7/lsu/compacte/6_final.gds"
 
 # MODES
 # Release 1.0's constraints unchanged: the same clocks, port budgets and neighbours.
