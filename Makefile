@@ -100,20 +100,26 @@ signoff: final views eco-final eco-views grade-views compact-views
 	done; fi; \
 	exit $$status
 
-# The checks of every landing: the bench with mutants and coverage, the bench on the ECO's patched copy,
-# the grade's derived bench with its check (which must also fail on changed copies), the flow through
+# The checks of every landing: the bench with mutants and coverage, the benches of the ECO's patched copy
+# and of the grade's and the derivative's derived copies side by side (CI_BENCH_JOBS jobs each), with the
+# derivation checks (which must also fail on changed copies), the flow through
 # placement with its floorplan check, the own simulations, equivalence of the placed netlist and early
 # sign-off. The goals check waits for the whole run, since the die area goal needs the routed layout; here
 # the workload and latency runs fail by themselves under 1.8 loads per cycle or over 8 cycles. The grade's
 # layout, mutants and coverage are left to make signoff, for time (README, "Continuous integration").
+CI_BENCH_JOBS ?= 3
+
 test:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(THREADS) --out build/signoff/ci-bench
-	$(MAKE) eco-source
-	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench -j $(THREADS) --out build/signoff/ci-eco-bench
-	$(MAKE) grade-source check-grade-bench-faults
-	signoff run $(GRADE_SIGNOFF_CONFIG) --only lock,design,bench -j $(THREADS) --out build/signoff/ci-grade-bench
-	$(MAKE) compact-source check-compact-bench-faults
-	signoff run $(COMPACT_SIGNOFF_CONFIG) --only lock,design,bench -j $(THREADS) --out build/signoff/ci-compact-bench
+	$(MAKE) eco-source grade-source check-grade-bench-faults compact-source check-compact-bench-faults
+	@mkdir -p build/signoff; status=0; \
+	for run in eco:$(ECO_SIGNOFF_CONFIG) grade:$(GRADE_SIGNOFF_CONFIG) compact:$(COMPACT_SIGNOFF_CONFIG); do \
+	  name=$${run%%:*}; signoff run $${run#*:} --only lock,design,bench -j $(CI_BENCH_JOBS) \
+	    --out build/signoff/ci-$$name-bench > build/signoff/ci-$$name-bench.log 2>&1 & \
+	  eval pid_$$name=$$!; \
+	done; \
+	for name in eco grade compact; do eval wait \$$pid_$$name || status=1; \
+	  echo "== bench of the $$name copy"; cat build/signoff/ci-$$name-bench.log; done; exit $$status
 	$(MAKE) synth
 	$(MAKE) place FLOW_THREADS=$(THREADS)
 	$(MAKE) check-floorplan FLOW_THREADS=$(THREADS)
