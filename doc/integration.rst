@@ -526,3 +526,45 @@ which rebuilt the layout of run g975-5 with the same figures.
   files as for 1.0, with the Liberty at 975 MHz; its manifest names the grade, its ID
   value, its layout run and the timing ECO on it.
 * The ID register reads 0x4C53_5503.
+
+Compact derivative (release 1.3)
+================================
+
+Release 1.3 is the 900 MHz block in a smaller slot of the same 2:3 shape, for cores whose
+floorplan gives the slice less room. Its clocks, resets, port budgets, multicycles, grid
+layers, blocked layers and views are those of release 1.0 above; the outline and the pin
+positions are its own. The figures in this section come from the layout of run compact-1
+(commit ``df3ddc9``) and its sign-off.
+
+* The die is 172.692 x 258.93 um (44,715.1 um2, 80.0% of 1.0's 55,922.6 um2), with the long
+  edge on the west. The core is 168.372 x 254.61 um (3,118 sites by 943 rows) inside a
+  2.16 um margin, as for 1.0.
+* Every port stays on its 1.0 edge and layer (M4 on the west and east, M5 on the north and
+  south), and the order of the pins along each edge is 1.0's. The positions and pitches are
+  the derivative's own, listed in *Pin order of the compact derivative*
+  (``doc/pin_table_compact.rst``, generated from ``flow/compact/pin_order_pipes.txt``).
+  ``clk`` and ``rst_n`` stay at the middle of the west edge (128.46 and 127.5 um). The
+  abstract ``build/flow/views_compact/lsu.lef`` lists the pins in that order, and ``make
+  compact-views`` checks it against the table.
+* The west edge carries its 865 pins at 0.192 to 0.432 um pitch (1.0: 0.192 to 0.48 um),
+  the L2 pins of the east edge lie between 2.99 and 126.54 um at 0.24 um pitch, below the
+  store pipe's tag SRAMs, which stand flush with the north-east corner and block M4 there,
+  and the translation ports of the north edge each sit just west of their tag copy.
+* Insertion at the port registers of ``clk``: 245.6 to 297.2 ps at SS (mean 267.5 ps,
+  skew 51.7 ps) and 141.0 to 176.1 ps at FF, within the 350 ps cap and 80 ps skew;
+  ``cfg_clk`` 262.1 to 265.1 ps at SS. The parent's tree for the derivative allows for
+  these.
+* The views come from ``make compact-views`` into ``build/flow/views_compact``, the same
+  files as for 1.0, and the manifest names the derivative, its ID value and its layout run.
+* The ID register reads 0x4C53_5504.
+
+What a parent changes to use the derivative instead of release 1.0:
+
+* The slot in its floorplan: the new outline, with the block's west edge still facing the
+  register file.
+* Its routes to the block's pins, which keep their edges and their order along each edge
+  but move to the positions of the derivative's pin table.
+* Its clock tree target for the block's insertion, and its timing run with the derivative's
+  Liberty, SPEF and hand-off SDC.
+* Its GDS merge of the SRAMs, which stand at new places (the GDS leaves them empty, as for
+  1.0).

@@ -822,8 +822,9 @@ Register map
 
 ID
    The revision counts layouts from 1 at release 1.0, so release 1.0 reads 0x4C53_5501,
-   release 1.1 reads 0x4C53_5502 and release 1.2, the 975 MHz speed grade, reads
-   0x4C53_5503. Software can tell the layouts apart by it. The block identifier does not
+   release 1.1 reads 0x4C53_5502, release 1.2, the 975 MHz speed grade, reads
+   0x4C53_5503 and release 1.3, the compact derivative, reads 0x4C53_5504. Software can
+   tell the layouts apart by it. The block identifier does not
    change.
 
 INJECT

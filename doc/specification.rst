@@ -690,6 +690,91 @@ to ``clk`` flops does so through a lockup latch. Shift runs at 100 MHz with 40% 
 period for the scan ports. The project's scan shift simulation passes a pattern through
 every chain.
 
+Floorplan of the compact derivative
+===================================
+
+Release 1.3 is the block of release 1.0 in a slot of the same 2:3 shape with at most 80% of
+1.0's die, 44,738 um2. Its outline is set in whole sites and rows rather than by a target
+utilization, and its floorplan step stops when the die would exceed that area or leave a
+height over width of 1.47 to 1.53. The frozen netlist then fills 66.5% of the core, and the
+floorplan check holds the derivative to 65.5 to 74.5% (release 1.0 keeps 53%, checked at 52 to
+61%).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 22 42
+
+   * - Quantity
+     - Value
+     - Derivation
+   * - Die area limit
+     - 44,738 um2
+     - 0.8 x 55,922.6 um2
+   * - Core width (north edge)
+     - 168.372 um
+     - 3,118 sites of 0.054 um, the widest core whose die fits the limit at a height over
+       width of 1.5
+   * - Core height (west edge)
+     - 254.61 um
+     - 943 rows of 0.27 um
+   * - Die
+     - 172.692 x 258.93 um, 44,715.1 um2
+     - core plus the 2.16 um margin of 1.0 on each side; height over width 1.4994
+   * - Utilization at freeze
+     - 66.5%
+     - (7,924 + 20,572) / 42,869 um2, with the ID patch's netlist
+   * - Area left by the macros
+     - 22,297 um2
+     - 42,869 - 20,572 um2, the only area with M2 to M4
+
+1.0's arrangement needs 277.5 um of core height, so the derivative's macros stand in two
+rows of stacks (arrangement ``pipes`` of ``flow/compact/macros.tcl``, chosen in run
+compact-trial). Coordinates are in the core.
+
+* Each pipe's tag copy is a stack of two at the north edge, pins facing west, from
+  y = 160.512 um: load pipe 0 at x = 40.622 um, load pipe 1 at 87.872 um and the store pipe
+  flush with the east edge at 135.122 um. The first faces a north-west band of 40.62 um and
+  the others face channels of 14 um. Each translation port enters just west of its copy's
+  face.
+* The sixteen bank SRAMs stand at the south edge in six columns. Banks 1 to 3 and 4 to 6
+  are pairs three high (42.48 um a row) whose mirrored western column faces the shared
+  14 um channel, at x = 41.812 (MY) and 72.532 um, and 89.732 (MY) and 120.452 um. Bank 0
+  is a stack of two at x = 24.612 um that faces the south-west band of 24.61 um, where the
+  funnels and the result pins are, and bank 7 is a mirrored stack of two at x = 137.652 um
+  that faces the 14 um east band, where the L2 ports enter and a placement region holds
+  their registers. Columns that do not face each other stand back to back, 0.48 um apart.
+* The gap between the rows is 33.55 um and runs across the die. The store queue, the
+  write path and the refill logic fill it, with the west bands and the channels.
+* Every pin face meets a band or channel of at least 14 um, and the macros are in R0 or MY
+  only. The macro script stops when a band or the gap between the rows falls under 14 um,
+  and the floorplan check holds the placed design to stacks flush with an edge and to the
+  free width in front of every pin face.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Direction
+     - Sum
+     - Against the core
+   * - Vertical, banks below tags
+     - 126.96 + 33.55 + 94.08 = 254.59 um
+     - 0.02 um left by the rounding of the tag stacks onto the M4 pitch
+   * - Horizontal, bank row
+     - 24.61 + 6 x 16.72 + 3 x 0.48 + 3 x 14 = 168.372 um
+     - the south-west band takes what is left
+   * - Horizontal, tag row
+     - 40.62 + 3 x 33.25 + 2 x 14 = 168.372 um
+     - the north-west band takes what is left
+
+From the trial placement (run compact-trial, ``scripts/arrangement_report.py``), the
+farthest bank is 279.1 um from a tag copy's face (Manhattan, 1.0: 301.4 um measured the same
+way) and 161.7 um from a funnel's registers (1.0: 172.1 um). The pins keep 1.0's edges, groups
+and order along each edge at the derivative's positions (``flow/compact/pin_order_pipes.txt``,
+listed in the integration notes). The grid keeps 1.0's layers and rules; its M9 sets stand
+over the middle of every bank column, two over every tag column 16 um apart, and at most
+25 um apart over the logic.
+
 Releases and ECOs
 =================
 
@@ -717,6 +802,12 @@ layout revision, so that software can tell the releases apart.
        It keeps the outline, ports, pin order and pin sides of 1.0, and its SRAMs, chains
        and clock structure, so it drops into the same slot. Nothing else in the function
        changes.
+   * - 1.3
+     - 0x4C53_5504
+     - The compact derivative: a layout of its own at 900 MHz, built by the flow from the RTL
+       of 1.0 with the revision set to 4, in a slot of the same shape with 80% of the area
+       (see "Floorplan of the compact derivative"). Ports keep their edges and their order
+       along each edge, at new positions. Nothing else in the function changes.
 
 A change to a released layout is made as an ECO, so that the closed layout is not
 disturbed. The released RTL, testbench and scripts stay as they are, and make still
