@@ -1,5 +1,8 @@
 include = ["signoff/lsu.limits.toml", "signoff/lsu.common.toml"]
 design = "design.json"
+# The timing audit of one mode and corner took up to an hour in whole runs with four configurations
+# side by side, which is sign-off's time-out at the default patience, so every time-out is doubled.
+patience = 6
 
 [files]
 synth = "build/synth/lsu.v"

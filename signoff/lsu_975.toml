@@ -3,6 +3,9 @@
 # loosened, so the 900 MHz limits are not included. What every release shares comes from the common file.
 include = ["signoff/lsu_975.limits.toml", "signoff/lsu.common.toml"]
 design = "build/g975/design.json"
+# The timing audit of one mode and corner took up to an hour in whole runs with four configurations
+# side by side, which is sign-off's time-out at the default patience, so every time-out is doubled.
+patience = 6
 
 [files]
 synth = "build/g975/synth/lsu.v"

@@ -4,6 +4,9 @@
 # the common file. The outline, pins and placement are all new, so there is no [frozen] table.
 include = ["signoff/lsu_compact.limits.toml", "signoff/lsu.common.toml"]
 design = "build/compact/design.json"
+# The timing audit of one mode and corner took up to an hour in whole runs with four configurations
+# side by side, which is sign-off's time-out at the default patience, so every time-out is doubled.
+patience = 6
 
 [files]
 synth = "build/compact/synth/lsu.v"
