@@ -47,8 +47,8 @@ early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) -j $(THREADS) --out build/signoff/early
 
 # The routed layouts of the four releases (1.0, its 1.1 ECO, the 1.2 speed grade and the 1.3 compact
-# derivative), their hand-off views, sign-off of each and the project's own checks on each. The four
-# sign-off runs go side by side,
+# derivative), their hand-off views, sign-off of each and the project's own checks on each. The sign-off
+# runs go side by side, three at a time,
 # each with SIGNOFF_JOBS jobs and a log of its own, while the own checks run. Every step runs, and the
 # target fails at the end if any of them failed.
 FINAL_DIR = build/flow/results/asap7/$(TOP)/base
@@ -60,6 +60,10 @@ ECO_FINAL_DIR = build/flow/results/asap7/$(TOP)/eco
 # SIGNOFF_FLAGS passes --record or --release to the sign-off runs.
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= 4
+# Each sign-off run holds 6 to 8 GB itself, beside its jobs, and with four side by side the machine's
+# 47 GB ran out (signoff-7, where the grade's run was killed). The grade's run starts when the first of
+# the other three has ended, with SIGNOFF_LATE_JOBS jobs.
+SIGNOFF_LATE_JOBS ?= 6
 
 # own checks on a routed layout: results folder, RTL, checks folder, synthesized netlist
 # The four-state check takes the synthesized netlist here, because in the routed one scan_out shows the last
@@ -74,20 +78,22 @@ $(MAKE) --no-print-directory insertion-delay CLOCK_TREE_DEF=$(1)/6_final.def CLO
 $(MAKE) --no-print-directory vt-mix VT_MIX_INPUT=$(1)/6_final.def || status=1;
 endef
 
-# sign-off in the background: configuration, folder
+# sign-off in the background: configuration, folder, jobs
 define signoff_background
 mkdir -p build/signoff; \
-signoff run $(1) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out build/signoff/$(2) > build/signoff/$(2).log 2>&1 &
+signoff run $(1) $(SIGNOFF_FLAGS) -j $(3) --out build/signoff/$(2) > build/signoff/$(2).log 2>&1 &
 endef
 
 SIGNOFF_NAMES = lsu lsu_eco lsu_975 lsu_compact
 
 signoff: final views eco-final eco-views grade-views compact-views
 	@status=0; \
-	$(call signoff_background,$(SIGNOFF_CONFIG),full) full=$$!; \
-	$(call signoff_background,$(ECO_SIGNOFF_CONFIG),eco) eco=$$!; \
-	$(call signoff_background,$(GRADE_SIGNOFF_CONFIG),g975) grade=$$!; \
-	$(call signoff_background,$(COMPACT_SIGNOFF_CONFIG),compact) compact=$$!; \
+	$(call signoff_background,$(SIGNOFF_CONFIG),full,$(SIGNOFF_JOBS)) full=$$!; \
+	$(call signoff_background,$(ECO_SIGNOFF_CONFIG),eco,$(SIGNOFF_JOBS)) eco=$$!; \
+	$(call signoff_background,$(COMPACT_SIGNOFF_CONFIG),compact,$(SIGNOFF_JOBS)) compact=$$!; \
+	{ while kill -0 $$full 2>/dev/null && kill -0 $$eco 2>/dev/null && kill -0 $$compact 2>/dev/null; do sleep 20; done; \
+	  signoff run $(GRADE_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_LATE_JOBS) --out build/signoff/g975 \
+	    > build/signoff/g975.log 2>&1; } & grade=$$!; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
 	$(call own_checks,$(FINAL_DIR),$(RTL_FILES),build/checks,$(SYNTH_DIR)/$(TOP).v) \
 	$(call own_checks,$(ECO_FINAL_DIR),$(ECO_RTL_FILES),build/checks/eco,$(ECO_SYNTH_DIR)/$(TOP).v) \

@@ -117,3 +117,17 @@ sram-clock:
 	  $(ROUTER) -exit -no_splash -threads 2 $(abspath scripts/sram_clock.tcl) > $(CHECKS_DIR)/sram_clock.log 2>&1 \
 	  || { tail -3 $(CHECKS_DIR)/sram_clock.log; exit 1; }
 	@sed -n '/^SRAM CLOCK ARRIVAL/,$$p' $(CHECKS_DIR)/sram_clock.log
+
+# POWER BY PART
+# The power of each release's sign-off split into standard cells, the SRAMs' own Liberty power and the
+# power assumed per SRAM, from the sign-off reports of a whole run: make power-split
+POWER_SPLIT_TABLE ?= runs/power_split.rst
+POWER_SPLIT_RUNS = 1.0:build/signoff/full/report.json:signoff/lsu.limits.toml \
+	1.1:build/signoff/eco/report.json:signoff/lsu.limits.toml \
+	1.2:build/signoff/g975/report.json:signoff/lsu_975.limits.toml \
+	1.3:build/signoff/compact/report.json:signoff/lsu_compact.limits.toml
+
+.PHONY: power-split
+
+power-split:
+	python3 -B scripts/power_split.py $(POWER_SPLIT_TABLE) $(POWER_SPLIT_RUNS)

@@ -29,11 +29,11 @@ signoff-6, after that run ended.
      - 159.7 mW
      - 173.1 mW
      - +8.4%
-   * - SRAM macros
+   * - SRAM group: their Liberty power and the power assumed per SRAM
      - 144.2 mW
      - 156.1 mW
      - +8.3%
-   * - Internal, cells
+   * - Internal power, standard cells and the SRAMs' Liberty internal power
      - 62.0 mW
      - 67.2 mW
      - +8.4%
@@ -77,3 +77,8 @@ quarter, but the standard cells' leakage is a small part of the total (0.15 of 2
 TT in sign-off's figure, which holds the SRAMs' leakage too), so the total leakage
 barely moves. Sign-off reports leakage at TT; at SS it is several times larger, which this
 record does not measure.
+
+The two rows on the SRAM group and internal power do not add up with the others: the SRAM
+group holds the SRAMs' own Liberty power and the 4 mW (4.34 mW) assumed for each of the 22,
+and the internal power holds the SRAMs' Liberty internal power as well as the cells'. The
+parts apart, for every release and the compact derivative, are in runs/power-2.rst.

@@ -46,3 +46,9 @@ g975-4,as g975-2 with gate delays bounded by their registers' lag,final (slack b
 g975-5,as g975-4 with the timing ECO on its routed database,ECO and final; sign-off slack,3.3,0.0,8.8,3,0,29749,55,g975-5.rst
 signoff-6,frozen RTL for full-7; its patched copies for eco-1 and g975-5,whole sign-off of full-7 and eco-1 and g975-5 with --record (figures of g975-5; full-7 and eco-1 as in signoff-5),3.3,0.0,8.8,3,0,29749,55,signoff-6.rst
 release-3,frozen RTL for full-7; its patched copies for eco-1 and g975-5,whole sign-off of full-7 and eco-1 and g975-5 with --release (figures of g975-5; full-7 and eco-1 as in signoff-5),3.3,0.0,8.8,3,0,29749,55,release-3.rst
+compact-trial-pipes,patched RTL (ID revision 4); 900 MHz synthesis; arrangement pipes; stock reserves and 1.0 clock steps,global route (slack by group),-84.0,-8873.6,11.2,751,not run,29282,68,compact-trial.rst
+compact-trial-stacks,as compact-trial-pipes with arrangement stacks,global route (slack by group),-187.7,-3932.2,3.6,2358,not run,not recorded,69,compact-trial.rst
+compact-trial-pipes2,as compact-trial-pipes with the derivative's settings (1.0 reserves and tag face blockage; grade clock steps),global route (slack by group),-6.3,-13.4,11.2,26,not run,not recorded,not recorded,compact-trial.rst
+compact-trial-stacks2,as compact-trial-stacks with the derivative's settings,global route (slack by group),-46.8,-709.1,8.3,19,not run,not recorded,not recorded,compact-trial.rst
+compact-1,patched RTL (ID revision 4); 900 MHz synthesis; arrangement pipes with the derivative's settings,final,10.5,0.0,12.4,26,0,29613,69,compact-1.rst
+compact-1e,as compact-1 with the slew and timing ECO on its routed database,ECO and final,10.5,0.0,12.4,26,0,29613,69,compact-1.rst
