@@ -10,7 +10,7 @@ layout, DR-22 from the same review of the ECO for release 1.1, and DR-23 to DR-2
 review of the plan and limits of the 975 MHz speed grade (release 1.2). DR-29 to DR-31 are
 the closure steps of that grade which changed the design, each with the report that gave
 its reason. DR-32 to DR-36 come from a review of the plan of the compact derivative
-(release 1.3), and DR-37 and DR-38 are its closure steps that changed the design. Runs are named by the testbench's ``+test`` name. The fixes are part of
+(release 1.3), and DR-37 to DR-39 are its closure steps that changed the design. Runs are named by the testbench's ``+test`` name. The fixes are part of
 *Gallinule-LSU specification* and *Gallinule-LSU interface*.
 
 .. list-table::
@@ -364,4 +364,14 @@ its reason. DR-32 to DR-36 come from a review of the plan of the compact derivat
        rounds of clock gate delay and a delay buffer on early port registers that miss. At
        global route three endpoints missed by up to 6.3 ps, and the routed layout met setup.
        The RTL is unchanged apart from the ID value.
-     - runs/compact-trial.rst; compact-1; slack and clocks checks of the derivative's sign-off
+     - runs/compact-trial.rst; compact-1; slack check and the clock check's port register
+       items of the derivative's sign-off (signoff-7: +6.8 ps, 28.7 ps from the mean)
+   * - DR-39
+     - Compact derivative, closure: sign-off read 328 to 343 ps of slew at four HB1xp67 hold
+       delay cells on long nets (limit 320 ps), which the flow does not repair after routing
+       (compact-1).
+     - medium
+     - A scripted ECO on the routed database (variant ``compacte``, ``flow/timing_eco.tcl``
+       with ``SLEW_MARGIN=10``) repairs slew and capacitance within 10% of their limits before
+       setup and hold: 12 cells resized, 24 nets routed again, no slack changed.
+     - runs/compact-1.rst; electrical check of the derivative's sign-off in signoff-7

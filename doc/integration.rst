@@ -534,7 +534,9 @@ Release 1.3 is the 900 MHz block in a smaller slot of the same 2:3 shape, for co
 floorplan gives the slice less room. Its clocks, resets, port budgets, multicycles, grid
 layers, blocked layers and views are those of release 1.0 above; the outline and the pin
 positions are its own. The figures in this section come from the layout of run compact-1
-(commit ``df3ddc9``) and its sign-off.
+after its ECO, as rebuilt by the whole run signoff-7 (commit ``afdd2a6``), whose sign-off
+failed it on clock slew at 60 refill data registers (71.8 ps at TT against 60 ps). The
+derivative is not signed off, and the parent should not take it until it is.
 
 * The die is 172.692 x 258.93 um (44,715.1 um2, 80.0% of 1.0's 55,922.6 um2), with the long
   edge on the west. The core is 168.372 x 254.61 um (3,118 sites by 943 rows) inside a
@@ -554,6 +556,9 @@ positions are its own. The figures in this section come from the layout of run c
   skew 51.7 ps) and 141.0 to 176.1 ps at FF, within the 350 ps cap and 80 ps skew;
   ``cfg_clk`` 262.1 to 265.1 ps at SS. The parent's tree for the derivative allows for
   these.
+* The static drop with 4 mW per SRAM is 2.93% on VDD, at bank 7's SRAM in the south-east,
+  and 2.37% on VSS, within the 3%. The block draws 159.8 mW in the workload run at TT, as
+  1.0 does (``runs/power-2.rst``).
 * The views come from ``make compact-views`` into ``build/flow/views_compact``, the same
   files as for 1.0, and the manifest names the derivative, its ID value and its layout run.
 * The ID register reads 0x4C53_5504.
