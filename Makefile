@@ -106,17 +106,23 @@ signoff: final views eco-final eco-views grade-views compact-views
 	done; fi; \
 	exit $$status
 
-# The checks of every landing: the bench with mutants and coverage, the benches of the ECO's patched copy
-# and of the grade's and the derivative's derived copies side by side (CI_BENCH_JOBS jobs each), with the
-# derivation checks (which must also fail on changed copies), the flow through
-# placement with its floorplan check, the own simulations, equivalence of the placed netlist and early
-# sign-off. The goals check waits for the whole run, since the die area goal needs the routed layout; here
+# The checks of every landing: the bench with mutants and coverage, and beside it synthesis, the flow
+# through placement with its floorplan check, the own simulations, equivalence of the placed netlist and
+# early sign-off; then the benches of the ECO's patched copy and of the grade's and the derivative's
+# derived copies side by side (CI_BENCH_JOBS jobs each), with the derivation checks (which must also
+# fail on changed copies). The goals check waits for the whole run, since the die area goal needs the routed layout; here
 # the workload and latency runs fail by themselves under 1.8 loads per cycle or over 8 cycles. The grade's
 # layout, mutants and coverage are left to make signoff, for time (README, "Continuous integration").
 CI_BENCH_JOBS ?= 3
+CI_LAYOUT_THREADS ?= 4
 
 test:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(THREADS) --out build/signoff/ci-bench
+	@mkdir -p build/signoff; status=0; \
+	$(MAKE) --no-print-directory ci-layout > build/signoff/ci-layout.log 2>&1 & layout=$$!; \
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(THREADS) --out build/signoff/ci-bench \
+	  || status=1; \
+	wait $$layout || status=1; echo "== synthesis and layout of 1.0 through placement"; cat build/signoff/ci-layout.log; \
+	exit $$status
 	$(MAKE) eco-source grade-source check-grade-bench-faults compact-source check-compact-bench-faults
 	@mkdir -p build/signoff; status=0; \
 	for run in eco:$(ECO_SIGNOFF_CONFIG) grade:$(GRADE_SIGNOFF_CONFIG) compact:$(COMPACT_SIGNOFF_CONFIG); do \
@@ -126,12 +132,17 @@ test:
 	done; \
 	for name in eco grade compact; do eval wait \$$pid_$$name || status=1; \
 	  echo "== bench of the $$name copy"; cat build/signoff/ci-$$name-bench.log; done; exit $$status
+
+# The layout part of the checks, beside the bench of 1.0, on CI_LAYOUT_THREADS threads.
+.PHONY: ci-layout
+
+ci-layout:
 	$(MAKE) synth
-	$(MAKE) place FLOW_THREADS=$(THREADS)
-	$(MAKE) check-floorplan FLOW_THREADS=$(THREADS)
+	$(MAKE) place FLOW_THREADS=$(CI_LAYOUT_THREADS)
+	$(MAKE) check-floorplan FLOW_THREADS=$(CI_LAYOUT_THREADS)
 	$(MAKE) scan-shift xprop xprop-netlist vt-mix
 	$(MAKE) equiv-placed
-	$(MAKE) early
+	$(MAKE) early THREADS=$(CI_LAYOUT_THREADS)
 
 ci:
 	.ci/run
