@@ -58,8 +58,13 @@ between 12 and 46 um. The port registers are within 28.7 ps of their mean (bar 5
 Two ECO trials on the routed database, made after the run and not kept: upsizing the three
 leaf drivers to BUFx16f left one leaf at 71.6 ps at TT (the delay is in the wire), and
 moving them to the middle of their registers had the legalizer place them 40 um west of
-the band, after which timing repair changed 370 cells and setup fell to -113.6 ps. The fix
-belongs in the derivative's clock tree stage, where the leaf buffers are placed.
+the band, after which timing repair changed 370 cells and setup fell to -113.6 ps. A third trial rebuilt the
+derivative from placement with the clock tree options that the flow's own default adds
+(``-sink_clustering_enable -repair_clock_nets``, which ``CTS_ARGS`` replaces): the router
+reports that it always clusters sinks, and timing after the tree and after global route
+came out the same as compact-1's to the tenth of a picosecond, so the options change
+nothing here. The fix belongs in the derivative's clock tree stage, where the leaf buffers
+are placed, and is not made yet.
 
 Own checks
 ==========
