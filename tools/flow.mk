@@ -42,6 +42,8 @@ PLACE_SCRIPTS = $(addprefix flow/,floorplan.tcl macros.tcl pins.tcl pdn.tcl scan
 # A variant with scripts or tables of its own names them in FLOW_EXTRA_SCRIPTS, so that they restart it.
 PLACE_SCRIPTS += $(FLOW_EXTRA_SCRIPTS)
 CTS_SCRIPTS   = $(addprefix flow/,clock_tree_pre.tcl clock_tree_post.tcl timing_excerpt.tcl)
+# Scripts of a variant's own clock tree stage restart it from the clock tree only.
+CTS_SCRIPTS  += $(FLOW_EXTRA_CTS_SCRIPTS)
 GRT_SCRIPTS   = $(addprefix flow/,global_route_pre.tcl global_route_post.tcl timing_excerpt.tcl)
 ROUTE_SCRIPTS = $(addprefix flow/,detail_route_post.tcl)
 FINAL_SCRIPTS = $(addprefix flow/,final_pre.tcl final_post.tcl timing_excerpt.tcl)
