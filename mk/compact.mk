@@ -72,10 +72,12 @@ endif
 COMPACT_FLOW_CONFIG = $(abspath flow/compact/config.mk)
 COMPACT_ARRANGEMENT ?= pipes
 COMPACT_VARIANT ?= compact
-COMPACT_EXTRA = $(sort $(wildcard flow/compact/*.tcl flow/compact/*.txt))
+# The derivative's clock tree script restarts it from the clock tree; the others from the start.
+COMPACT_CTS_EXTRA = flow/compact/clock_tree_post.tcl
+COMPACT_EXTRA = $(filter-out $(COMPACT_CTS_EXTRA),$(sort $(wildcard flow/compact/*.tcl flow/compact/*.txt)))
 COMPACT_FLOW = $(MAKE) --no-print-directory FLOW_VARIANT=$(COMPACT_VARIANT) FLOW_CONFIG=$(COMPACT_FLOW_CONFIG) \
 	SYNTH_NETLIST=$(COMPACT_SYNTH_DIR)/$(TOP).v MACRO_ARRANGEMENT=$(COMPACT_ARRANGEMENT) \
-	FLOW_EXTRA_SCRIPTS='$(COMPACT_EXTRA)'
+	FLOW_EXTRA_SCRIPTS='$(COMPACT_EXTRA)' FLOW_EXTRA_CTS_SCRIPTS='$(COMPACT_CTS_EXTRA)'
 COMPACT_RESULTS = $(FLOW_BUILD)/results/asap7/$(TOP)/$(COMPACT_VARIANT)
 COMPACT_MACRO_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,fakeram_256x64.lef fakeram7_64x256.lef)
 

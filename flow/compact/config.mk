@@ -99,7 +99,9 @@ export CTS_ARGS                = -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L 
                                  -root_buf BUFx12_ASAP7_75t_L -no_inverters -max_skew 40
 export SKIP_CTS_REPAIR_TIMING  = 1
 export PRE_CTS_TCL             = $(LAYOUT_SCRIPTS)/clock_tree_pre.tcl
-export POST_CTS_TCL            = $(LAYOUT_SCRIPTS)/clock_tree_post.tcl
+# The derivative's own step first joins the clock buffers of the L2 band to its group, then runs release
+# 1.0's (flow/compact/clock_tree_post.tcl).
+export POST_CTS_TCL            = $(COMPACT_SCRIPTS)/clock_tree_post.tcl
 export SRAM_CLOCK_BUFFER       = BUFx12_ASAP7_75t_L
 export GATE_DELAY_BUFFER       = BUFx4_ASAP7_75t_L
 export SCAN_ENABLE_SLEW_MARGIN = 20
