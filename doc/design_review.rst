@@ -10,7 +10,7 @@ layout, DR-22 from the same review of the ECO for release 1.1, and DR-23 to DR-2
 review of the plan and limits of the 975 MHz speed grade (release 1.2). DR-29 to DR-31 are
 the closure steps of that grade which changed the design, each with the report that gave
 its reason. DR-32 to DR-36 come from a review of the plan of the compact derivative
-(release 1.3), and DR-37 to DR-39 are its closure steps that changed the design. Runs are named by the testbench's ``+test`` name. The fixes are part of
+(release 1.3), and DR-37 to DR-40 are its closure steps that changed the design. Runs are named by the testbench's ``+test`` name. The fixes are part of
 *Gallinule-LSU specification* and *Gallinule-LSU interface*.
 
 .. list-table::
@@ -375,3 +375,14 @@ its reason. DR-32 to DR-36 come from a review of the plan of the compact derivat
        with ``SLEW_MARGIN=10``) repairs slew and capacitance within 10% of their limits before
        setup and hold: 12 cells resized, 24 nets routed again, no slack changed.
      - runs/compact-1.rst; electrical check of the derivative's sign-off in signoff-7
+   * - DR-40
+     - Compact derivative, closure: sign-off read 71.8 ps of clock slew at TT (limit 60 ps)
+       at 60 refill data registers in the L2 band (signoff-7). The legalizer keeps cells that
+       are not members out of the band's region, so it had moved ten leaf buffers of one clock
+       gate up to 82 um from their registers.
+     - high
+     - The derivative's own step after the clock tree (``flow/compact/clock_tree_post.tcl``)
+       puts every clock buffer whose loads are all band registers into the band's group, at
+       its loads' centroid, before release 1.0's clock steps: 24 buffers joined, the slowest
+       clock net at TT read 48.8 ps in our own session (compact-2e).
+     - runs/compact-2.rst; clock check of the derivative's sign-off in signoff-8

@@ -742,7 +742,9 @@ compact-trial). Coordinates are in the core.
   is a stack of two at x = 24.612 um that faces the south-west band of 24.61 um, where the
   funnels and the result pins are, and bank 7 is a mirrored stack of two at x = 137.652 um
   that faces the 14 um east band, where the L2 ports enter and a placement region holds
-  their registers. Columns that do not face each other stand back to back, 0.48 um apart.
+  their registers. The clock buffers that drive only those registers belong to the region
+  too, so that they stand among their registers (DR-40). Columns that do not face each
+  other stand back to back, 0.48 um apart.
 * The gap between the rows is 33.55 um and runs across the die. The store queue, the
   write path and the refill logic fill it, with the west bands and the channels.
 * Every pin face meets a band or channel of at least 14 um, and the macros are in R0 or MY
