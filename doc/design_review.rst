@@ -384,5 +384,6 @@ its reason. DR-32 to DR-36 come from a review of the plan of the compact derivat
      - The derivative's own step after the clock tree (``flow/compact/clock_tree_post.tcl``)
        puts every clock buffer whose loads are all band registers into the band's group, at
        its loads' centroid, before release 1.0's clock steps: 24 buffers joined, the slowest
-       clock net at TT read 48.8 ps in our own session (compact-2e).
+       clock net at TT read 48.8 ps in our own session (compact-2e), and sign-off's clock slew
+       31.7 ps in signoff-8.
      - runs/compact-2.rst; clock check of the derivative's sign-off in signoff-8

@@ -533,10 +533,9 @@ Compact derivative (release 1.3)
 Release 1.3 is the 900 MHz block in a smaller slot of the same 2:3 shape, for cores whose
 floorplan gives the slice less room. Its clocks, resets, port budgets, multicycles, grid
 layers, blocked layers and views are those of release 1.0 above; the outline and the pin
-positions are its own. The figures in this section come from the layout of run compact-1
-after its ECO, as rebuilt by the whole run signoff-7 (commit ``afdd2a6``), whose sign-off
-failed it on clock slew at 60 refill data registers (71.8 ps at TT against 60 ps). The
-derivative is not signed off, and the parent should not take it until it is.
+positions are its own. The figures in this section come from the layout of run compact-2
+after its ECO, as rebuilt and signed off by the whole run signoff-8 (commit ``822d062``).
+Its release run has not been made yet.
 
 * The die is 172.692 x 258.93 um (44,715.1 um2, 80.0% of 1.0's 55,922.6 um2), with the long
   edge on the west. The core is 168.372 x 254.61 um (3,118 sites by 943 rows) inside a
@@ -552,13 +551,14 @@ derivative is not signed off, and the parent should not take it until it is.
   the L2 pins of the east edge lie between 2.99 and 126.54 um at 0.24 um pitch, below the
   store pipe's tag SRAMs, which stand flush with the north-east corner and block M4 there,
   and the translation ports of the north edge each sit just west of their tag copy.
-* Insertion at the port registers of ``clk``: 245.6 to 297.2 ps at SS (mean 267.5 ps,
-  skew 51.7 ps) and 141.0 to 176.1 ps at FF, within the 350 ps cap and 80 ps skew;
-  ``cfg_clk`` 262.1 to 265.1 ps at SS. The parent's tree for the derivative allows for
+* Insertion at the port registers of ``clk``: 251.9 to 303.2 ps at SS (mean 272.4 ps,
+  skew 51.3 ps) and 143.3 to 178.8 ps at FF, within the 350 ps cap and 80 ps skew;
+  ``cfg_clk`` 264.1 to 266.4 ps at SS. Sign-off reads the port registers within 24.7 ps of
+  their mean at SS (bar 55.6 ps). The parent's tree for the derivative allows for
   these.
 * The static drop with 4 mW per SRAM is 2.93% on VDD, at bank 7's SRAM in the south-east,
   and 2.37% on VSS, within the 3%. The block draws 159.8 mW in the workload run at TT, as
-  1.0 does (``runs/power-2.rst``).
+  1.0 does (``runs/power-3.rst``).
 * The views come from ``make compact-views`` into ``build/flow/views_compact``, the same
   files as for 1.0, and the manifest names the derivative, its ID value and its layout run.
 * The ID register reads 0x4C53_5504.

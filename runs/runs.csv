@@ -55,3 +55,4 @@ compact-1e,as compact-1 with the slew and timing ECO on its routed database,ECO 
 signoff-7,frozen RTL for full-7; its patched copies for eco-1 g975-5 and compact-1e,whole sign-off of the four with --record (1.0 and 1.1 PASS; the grade killed for memory; the derivative FAIL on clock slew; figures of compact-1e),6.8,0.0,12.0,26,0,29613,69,signoff-7.rst
 compact-2,as compact-1; the clock buffers of the L2 band join its group (clock tree stage onwards),final,14.9,0.0,12.3,31,0,29609,69,compact-2.rst
 compact-2e,as compact-2 with the slew and timing ECO on its routed database,ECO and final,14.9,0.0,12.3,31,0,29609,69,compact-2.rst
+signoff-8,frozen RTL for full-7; its patched copies for eco-1 g975-5 and compact-2e,whole sign-off of the four with --record (all four SIGNOFF PASS; figures of compact-2e),11.1,0.0,11.9,31,0,29609,69,signoff-8.rst

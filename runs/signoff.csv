@@ -35,6 +35,25 @@ lsu_975,setup_slack_ns,0.003291
 lsu_975,synth_cells,48001
 lsu_975,timed_endpoints,48520
 lsu_975,wire_length_um,860809
+lsu_compact,bench_cycles,5630
+lsu_compact,bench_load_to_use_cycles,8
+lsu_compact,bench_loads_per_cycle,2
+lsu_compact,bench_offset_loads_per_cycle,1.6
+lsu_compact,bench_stream_from_ns,1703.2
+lsu_compact,bench_stream_to_ns,3936.3
+lsu_compact,cell_area_um2,8837.1
+lsu_compact,core_area_um2,42869.2
+lsu_compact,die_area_um2,44715.1
+lsu_compact,die_aspect,1.49937
+lsu_compact,excepted_endpoints,0
+lsu_compact,exceptions,2
+lsu_compact,hold_slack_ns,0.011852
+lsu_compact,period_ns,1.111
+lsu_compact,power_mw,159.767
+lsu_compact,setup_slack_ns,0.011072
+lsu_compact,synth_cells,46850
+lsu_compact,timed_endpoints,48520
+lsu_compact,wire_length_um,872116
 lsu_eco,bench_cycles,5630
 lsu_eco,bench_load_to_use_cycles,8
 lsu_eco,bench_loads_per_cycle,2
