@@ -113,7 +113,7 @@ COMPACT_PIN_ORDER = flow/compact/pin_order_$(COMPACT_ARRANGEMENT).txt
 COMPACT_FINAL_VARIANT ?= $(COMPACT_VARIANT)e
 COMPACT_FINAL_RESULTS = $(FLOW_BUILD)/results/asap7/$(TOP)/$(COMPACT_FINAL_VARIANT)
 COMPACT_VIEWS = $(FLOW_BUILD)/views_compact
-COMPACT_LAYOUT_RUN ?= compact-1
+COMPACT_LAYOUT_RUN ?= compact-2
 COMPACT_ID = $(call id_value,$(COMPACT_SOURCE)/rtl/lsu_config.sv)
 
 .PHONY: compact-views compact-checks compact-picture compact-pin-table compact-pin-table-check
@@ -121,7 +121,8 @@ COMPACT_ID = $(call id_value,$(COMPACT_SOURCE)/rtl/lsu_config.sv)
 compact-views: compact-eco-final
 	$(COMPACT_FLOW) views VIEWS_RESULTS=$(COMPACT_FINAL_RESULTS) VIEWS_DIR=$(COMPACT_VIEWS) \
 	  VIEWS_WORK=$(FLOW_BUILD)/views_compact_work LAYOUT_RUN=$(COMPACT_LAYOUT_RUN) PIN_ORDER=$(COMPACT_PIN_ORDER) \
-	  LAYOUT_DERIVATIVE="release 1.3, compact derivative (die 172.692 x 258.93 um, 900 MHz, arrangement $(COMPACT_ARRANGEMENT)), ID register 0x$(COMPACT_ID)"
+	  LAYOUT_DERIVATIVE="release 1.3, compact derivative (die 172.692 x 258.93 um, 900 MHz, arrangement $(COMPACT_ARRANGEMENT)), ID register 0x$(COMPACT_ID)" \
+	  LAYOUT_ECO="flow/timing_eco.tcl (slew, capacitance and timing) on the routed database of run $(COMPACT_LAYOUT_RUN)"
 
 # OWN CHECKS ON THE DERIVATIVE'S LAYOUT
 # As for release 1.0, with the derivative's settings, pin order and utilization window, on the placed and
