@@ -534,8 +534,8 @@ Release 1.3 is the 900 MHz block in a smaller slot of the same 2:3 shape, for co
 floorplan gives the slice less room. Its clocks, resets, port budgets, multicycles, grid
 layers, blocked layers and views are those of release 1.0 above; the outline and the pin
 positions are its own. The figures in this section come from the layout of run compact-2
-after its ECO, as rebuilt and signed off by the whole run signoff-8 (commit ``822d062``).
-Its release run has not been made yet.
+after its ECO, as rebuilt and signed off by the whole run signoff-8 (commit ``822d062``) and
+by the release run release-4 (commit ``dc29f0b``), which gave the same figures.
 
 * The die is 172.692 x 258.93 um (44,715.1 um2, 80.0% of 1.0's 55,922.6 um2), with the long
   edge on the west. The core is 168.372 x 254.61 um (3,118 sites by 943 rows) inside a

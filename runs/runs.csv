@@ -56,3 +56,4 @@ signoff-7,frozen RTL for full-7; its patched copies for eco-1 g975-5 and compact
 compact-2,as compact-1; the clock buffers of the L2 band join its group (clock tree stage onwards),final,14.9,0.0,12.3,31,0,29609,69,compact-2.rst
 compact-2e,as compact-2 with the slew and timing ECO on its routed database,ECO and final,14.9,0.0,12.3,31,0,29609,69,compact-2.rst
 signoff-8,frozen RTL for full-7; its patched copies for eco-1 g975-5 and compact-2e,whole sign-off of the four with --record (all four SIGNOFF PASS; figures of compact-2e),11.1,0.0,11.9,31,0,29609,69,signoff-8.rst
+release-4,frozen RTL for full-7; its patched copies for eco-1 g975-5 and compact-2e,whole sign-off of the four with --release (all four SIGNOFF PASS; figures of compact-2e; the others as in signoff-8),11.1,0.0,11.9,31,0,29609,69,release-4.rst
