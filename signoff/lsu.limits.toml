@@ -104,6 +104,10 @@ min = 1.8
 figure = "bench_max_load_to_use_cycles"
 max = 8
 
+[[goal]]
+figure = "bench_stores_per_cycle"  # one store a cycle beside two loads, no bank shared
+min = 1.0
+
 # OUTLINE, FIXED AT RTL FREEZE
 # 53% of the frozen netlist (cells after scan and macros) gives a core of 189.432 x 284.31 um;
 # with the 2.16 um margin the die is 193.752 x 288.63 um.

@@ -109,6 +109,10 @@ min = 1.8
 figure = "bench_max_load_to_use_cycles"
 max = 8
 
+[[goal]]
+figure = "bench_stores_per_cycle"  # one store a cycle beside two loads, no bank shared
+min = 1.0
+
 # OUTLINE OF THE 900 MHz GRADE
 # The grade drops into the same slot: core 189.432 x 284.31 um, die 193.752 x 288.63 um.
 [[goal]]

@@ -107,6 +107,10 @@ min = 1.8
 figure = "bench_max_load_to_use_cycles"
 max = 8
 
+[[goal]]
+figure = "bench_stores_per_cycle"  # one store a cycle beside two loads, no bank shared
+min = 1.0
+
 # OUTLINE OF THE COMPACT SLOT
 # At most 80% of the 900 MHz part's die (193.752 x 288.63 um = 55,922.6 um2), in the same 2:3 shape with
 # the long edge on the west. The largest core in whole sites and rows is 3,118 x 943 (168.372 x 254.61 um),

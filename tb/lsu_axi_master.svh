@@ -30,8 +30,6 @@ class lsu_axi_master;
   bit [31:0] held_rdata;
   bit        rdata_known;
   bit        state_known;
-  bit        after_reset;
-  int        reset_edges;
 
   // WRITE AND READ CHANNELS, EACH ONE TRANSACTION AT A TIME
   request_t  write_queue [$];
@@ -81,17 +79,15 @@ class lsu_axi_master;
     end
 
     // RESET
-    // The outputs are registered, so they are judged from the second edge of the reset on.
+    // The ready and valid outputs are gated by cfg_rst_n, so they are low from the first cycle of the reset.
     if (!cfg_rst_n) begin
-      if (reset_edges > 0 && (out.awready || out.wready || out.bvalid || out.arready || out.rvalid))
+      if (out.awready || out.wready || out.bvalid || out.arready || out.rvalid)
         lsu_report::fail("an AXI4-Lite ready or valid output is high during the configuration reset");
-      reset_edges++;
       address_held = 0;
       data_held = 0;
       response_waiting = 0;
       read_waiting = 0;
       state_known = 1;
-      after_reset = 1;
       if (write_busy) begin
         write_busy = 0;
         writes_done++;
@@ -104,15 +100,9 @@ class lsu_axi_master;
       end
       return;
     end
-    reset_edges = 0;
 
     // OUTPUTS AGAINST THE SLAVE STATE
-    // Readies in the first cycle after a configuration reset may still hold their reset value.
-    if (after_reset) begin
-      after_reset = 0;
-      if (out.bvalid || out.rvalid)
-        lsu_report::fail("a response is valid in the first cycle after the configuration reset");
-    end else if (state_known) begin
+    if (state_known) begin
       if (out.awready !== (!address_held && !response_waiting))
         lsu_report::fail($sformatf("cfg_awready is %0d with address held %0d, response waiting %0d", out.awready,
                                    address_held, response_waiting));

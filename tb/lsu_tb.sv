@@ -331,13 +331,18 @@ module lsu_tb;
   // in even cycles and cfg_clk rises at the edges that end them.
   initial begin : cycle_loop
     bit cfg_edge;
+    bit rst_n_before;                   // rst_n in the cycle before the one that just ended
     cycle = 0;
+    rst_n_before = 1;
     forever begin
       @(posedge clk);
       cfg_edge = cycle > 0 && cycle[0] == 1'b0;
       lsu_report::cycle = cycle;
       sample_outputs();
       if (model != null) begin
+        // The refill port takes no beat in a cycle that follows one with rst_n low.
+        if (cycle >= l2.judge_from && !rst_n_before && seen.l2_rfl_ready !== 1'b0)
+          lsu_report::fail("l2_rfl_ready is high in a cycle after one with rst_n low");
         l2.observe(cycle, seen);
         core.observe(cycle, seen);
         if (l2.reset_now) begin
@@ -347,6 +352,7 @@ module lsu_tb;
         if (cfg_edge)
           axi.observe(cycle, seen);
       end
+      rst_n_before = rst_n;
       cycle++;
       lsu_report::cycle = cycle;
       #100ps;

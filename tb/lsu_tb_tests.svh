@@ -141,11 +141,56 @@
       lsu_report::fail($sformatf("aligned stream sustains %0.3f loads per cycle, under 1.8", aligned));
   endtask
 
+  // STORE DRAIN
+  // A full queue of 8-byte stores to warmed lines, on banks 4 to 7 in turn, gets its addresses and
+  // data and is then committed at once, while two 8-byte loads a cycle run on banks 0 and 2. The
+  // rate is stores released per cycle from the first release of each batch to its last.
+  task automatic store_drain(output real rate);
+    lsu_op op;
+    lsu_op batch [$];
+    int    released;
+    int    first_release;
+    int    spans;
+    int    loads;
+    spans = 0;
+    loads = 0;
+    for (int round = 0; round < 4; round++) begin
+      core.auto_commit = 0;
+      batch.delete();
+      for (int index = 0; index < SQ_DEPTH; index++) begin
+        store(op, va(2, 64 * index + 32 + 8 * (index % 4)), 7);
+        batch.push_back(op);
+      end
+      wait_stores_ready();
+      core.auto_commit = 1;
+      released = 0;
+      first_release = -1;
+      while (released < SQ_DEPTH) begin
+        if (core.window.size() < 96) begin
+          op = load(va(0, 64 * (loads % 16)), 7, 0, 0);
+          op = load(va(0, 64 * (loads % 16) + 16), 7, 0, 1);
+          loads++;
+        end
+        wait_cycles(1);
+        released = 0;
+        foreach (batch[index])
+          if (batch[index].released)
+            released++;
+        if (released > 0 && first_release < 0)
+          first_release = cycle;
+      end
+      spans += cycle - first_release;
+      wait_idle();
+    end
+    rate = real'(4 * (SQ_DEPTH - 1)) / real'(spans);
+  endtask
+
   // LATENCY
   task automatic test_latency();
     lsu_op op;
     int    worst;
     int    count_before;
+    real   rate;
     cycle_limit = 3000;
     fast_l2();
     warm(3, 9, 1);
@@ -176,6 +221,11 @@
     traffic(700);
     wait_idle();
     $display("hitting stream: %0d rejects", core.rejects - count_before);
+
+    // one store a cycle beside two loads a cycle, on banks that they do not share
+    warm(2, 0, SQ_DEPTH);
+    store_drain(rate);
+    $display("FIGURE stores_per_cycle %0.3f", rate);
   endtask
 
   // FORWARDING
@@ -477,6 +527,26 @@
       wait_cycles(1);
     if (first.first_taken == second.first_taken && second.replays == 0)
       lsu_report::fail("of two misses to one set in one cycle, pipe 1's went ahead without a replay");
+    wait_idle();
+
+    // two misses to different sets in one cycle with both ids free: both go ahead, so pipe 1's line
+    // is requested although pipe 1 presents nothing more
+    l2.hold_refills = 1;
+    l2.req_ready_percent = 100;
+    first = load(va(11, 52 * 64), 7, 0, 0);
+    second = load(va(12, 54 * 64 + 32), 7, 0, 1);
+    while (second.present_count == 0)
+      wait_cycles(1);
+    core.issue_percent[1] = 0;
+    for (int waited = 0; waited < 60 && !l2.line_outstanding(line_of(12, 54 * 64), 1); waited++)
+      wait_cycles(1);
+    if (first.first_taken != second.first_taken)
+      lsu_report::fail("bench: the two misses to different sets were not taken in one cycle");
+    else if (!l2.line_outstanding(line_of(12, 54 * 64), 1))
+      lsu_report::fail("of two misses to different sets in one cycle with both ids free, pipe 1's was not sent");
+    core.issue_percent[1] = 100;
+    l2.hold_refills = 0;
+    l2.req_ready_percent = 70;
     wait_idle();
 
     // a third miss waits for a free id
