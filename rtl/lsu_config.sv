@@ -127,7 +127,8 @@ module lsu_config
   // AXI4-LITE WRITE CHANNELS
   // Address and data are taken in either order and held until both are in, and the write
   // then completes in the same cycle as the second one. Every ready and valid output is a
-  // register, cleared at the first edge that samples cfg_rst_n low.
+  // register gated by cfg_rst_n, so it is low in every cycle with cfg_rst_n low, and the
+  // readies leave the reset high, ready for a transfer in the first cycle after it.
   logic          address_ready;
   logic          data_ready;
   logic          address_held;
@@ -149,9 +150,9 @@ module lsu_config
   logic          write_low_byte;
   logic          write_mapped;
 
-  assign cfg_awready = address_ready;
-  assign cfg_wready = data_ready;
-  assign cfg_bvalid = write_response_valid;
+  assign cfg_awready = address_ready & cfg_rst_n;
+  assign cfg_wready = data_ready & cfg_rst_n;
+  assign cfg_bvalid = write_response_valid & cfg_rst_n;
   assign cfg_bresp = write_error ? SLVERR : OKAY;
 
   assign address_fire = cfg_awvalid & address_ready;
@@ -169,8 +170,8 @@ module lsu_config
 
   always_ff @(posedge cfg_clk) begin
     if (!cfg_rst_n) begin
-      address_ready <= 1'b0;
-      data_ready <= 1'b0;
+      address_ready <= 1'b1;
+      data_ready <= 1'b1;
       address_held <= 1'b0;
       data_held <= 1'b0;
       write_response_valid <= 1'b0;
@@ -270,8 +271,8 @@ module lsu_config
   logic          read_mapped;    // unmapped and unaligned reads return zero with SLVERR
   logic [23:0]   read_value;
 
-  assign cfg_arready = address_read_ready;
-  assign cfg_rvalid = read_valid;
+  assign cfg_arready = address_read_ready & cfg_rst_n;
+  assign cfg_rvalid = read_valid & cfg_rst_n;
   assign cfg_rresp = read_error ? SLVERR : OKAY;
   assign cfg_rdata = {read_id ? ID_VALUE[31:24] : 8'd0, read_data};
 
@@ -295,7 +296,7 @@ module lsu_config
 
   always_ff @(posedge cfg_clk) begin
     if (!cfg_rst_n) begin
-      address_read_ready <= 1'b0;
+      address_read_ready <= 1'b1;
       read_valid <= 1'b0;
       read_error <= 1'b0;
     end else begin
