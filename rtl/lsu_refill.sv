@@ -104,24 +104,22 @@ module lsu_refill
   logic [1:0][2:0]  id_way;
   logic [1:0][7:0]  id_tag;             // tag of the load that missed
 
-  // ALLOCATION
-  logic             candidate_pipe;
-  logic [51:6]      candidate_line;
-  logic [5:0]       candidate_set;
+  // ALLOCATION, PER PIPE
   logic [1:0]       early_match;        // stage 3: line outstanding, or a miss taken on the set
   logic [1:0]       early_written;      // stage 3: the set's tag row is written this cycle
   logic [1:0][7:0]  early_reserved;     // stage 3: ways held by outstanding misses of the set
+  logic             early_same_set;     // stage 3: the two pipes' lines share a set
   logic [1:0]       pipe_ok;
   logic [1:0]       id_free;
   logic             free_id;
-  logic             allocate;
-  logic             allocate_id;
-  logic [7:0]       reserved_ways;
-  logic [7:0]       open_ways;
-  logic [2:0]       first_open;
-  logic [2:0]       pointer_way;
-  logic [2:0]       victim_way;
-  logic             use_pointer;
+  logic [1:0]       allocate;           // the pipe's miss goes ahead
+  logic [1:0]       allocate_id;        // the id that it takes
+  logic [1:0]       id_allocate;        // the id is taken, by allocate_pipe
+  logic [1:0]       allocate_pipe;
+  logic [1:0][7:0]  open_ways;
+  logic [1:0][2:0]  first_open;
+  logic [1:0][2:0]  victim_way;
+  logic [1:0]       use_pointer;
   logic [2:0]       victim_pointer [64];
   logic [1:0][2:0]  early_pointer;
 
@@ -177,8 +175,10 @@ module lsu_refill
   // in stage 2 and registered, to keep stage 3 short. A miss taken in that cycle on the same set
   // counts as a match, so the stage 3 load replays without a request and finds it next time.
   always_ff @(posedge clk) begin
+    early_same_set <= miss_line_early[0][11:6] == miss_line_early[1][11:6];
     for (int pipe = 0; pipe < 2; pipe++) begin
-      early_match[pipe] <= allocate & (candidate_set == miss_line_early[pipe][11:6]);
+      early_match[pipe] <= (allocate[0] & (miss_line[0][11:6] == miss_line_early[pipe][11:6]))
+                         | (allocate[1] & (miss_line[1][11:6] == miss_line_early[pipe][11:6]));
       early_reserved[pipe] <= 8'd0;
       for (int id = 0; id < 2; id++) begin
         if (id_active[id] && id_line[id] == miss_line_early[pipe])
@@ -191,54 +191,67 @@ module lsu_refill
     end
   end
 
-  // One miss is taken per cycle, pipe 0 first; the other pipe's miss replays without a request.
+  // Pipe 0's miss takes the lower free id. Pipe 1's miss goes ahead beside it only on another
+  // set and with both ids free, and by itself with either free; otherwise it replays without a
+  // request.
   always_comb begin
     for (int pipe = 0; pipe < 2; pipe++)
       pipe_ok[pipe] = miss_request[pipe] & ~early_match[pipe] & ~early_written[pipe];
   end
 
-  assign candidate_pipe = ~pipe_ok[0];
+  assign allocate[0] = pipe_ok[0] & free_id & ~walking & rst_n;
 
-  assign candidate_line = miss_line[candidate_pipe];
+  assign allocate[1] = pipe_ok[1] & (pipe_ok[0] ? (&id_free) & ~early_same_set : free_id) & ~walking & rst_n;
 
-  assign candidate_set = candidate_line[11:6];
+  assign allocate_id[0] = ~id_free[0];
 
-  assign allocate = (|pipe_ok) & free_id & ~walking & rst_n;
-
-  // VICTIM CHOICE
-  // The way held by the other outstanding miss of the set is never chosen, and the round-robin
-  // pointer steps past it.
-  assign reserved_ways = early_reserved[candidate_pipe];
-
-  assign open_ways = ~miss_way_valid[candidate_pipe] & ~reserved_ways;
+  assign allocate_id[1] = pipe_ok[0] | ~id_free[0];
 
   always_comb begin
-    first_open = 3'd0;
-    for (int way = 7; way >= 0; way--) begin
-      if (open_ways[way])
-        first_open = way[2:0];
+    for (int id = 0; id < 2; id++) begin
+      id_allocate[id] = 1'b0;
+      allocate_pipe[id] = 1'b0;
+      for (int pipe = 1; pipe >= 0; pipe--) begin
+        if (allocate[pipe] && allocate_id[pipe] == id[0]) begin
+          id_allocate[id] = 1'b1;
+          allocate_pipe[id] = pipe[0];
+        end
+      end
     end
   end
 
-  assign use_pointer = (open_ways == 8'd0);
-
-  assign pointer_way = early_pointer[candidate_pipe];
-
+  // VICTIM CHOICE
+  // The way held by the other outstanding miss of the set is never chosen, and the round-robin
+  // pointer steps past it. Two misses taken together are on different sets.
   always_comb begin
-    if (!use_pointer)
-      victim_way = first_open;
-    else if (reserved_ways[pointer_way])
-      victim_way = pointer_way + 3'd1;
-    else
-      victim_way = pointer_way;
+    for (int pipe = 0; pipe < 2; pipe++) begin
+      open_ways[pipe] = ~miss_way_valid[pipe] & ~early_reserved[pipe];
+      first_open[pipe] = 3'd0;
+      for (int way = 7; way >= 0; way--) begin
+        if (open_ways[pipe][way])
+          first_open[pipe] = way[2:0];
+      end
+      use_pointer[pipe] = (open_ways[pipe] == 8'd0);
+      if (!use_pointer[pipe])
+        victim_way[pipe] = first_open[pipe];
+      else if (early_reserved[pipe][early_pointer[pipe]])
+        victim_way[pipe] = early_pointer[pipe] + 3'd1;
+      else
+        victim_way[pipe] = early_pointer[pipe];
+    end
   end
 
   // The walk clears the pointers along with the tag rows.
   always_ff @(posedge clk) begin
-    if (walking)
+    if (walking) begin
       victim_pointer[walk_row] <= 3'd0;
-    else if (allocate && use_pointer)
-      victim_pointer[candidate_set] <= victim_way + 3'd1;
+    end
+    else begin
+      for (int pipe = 0; pipe < 2; pipe++) begin
+        if (allocate[pipe] && use_pointer[pipe])
+          victim_pointer[miss_line[pipe][11:6]] <= victim_way[pipe] + 3'd1;
+      end
+    end
   end
 
   // MISS REQUEST
@@ -265,8 +278,6 @@ module lsu_refill
   end
 
   // MISS ID STATE
-  assign allocate_id = ~id_free[0];
-
   always_ff @(posedge clk) begin
     if (!rst_n && !cfg_reset_n) begin
       id_active <= 2'b00;
@@ -303,7 +314,7 @@ module lsu_refill
             id_draining[id] <= 1'b1;
         end
         else begin
-          if (allocate && allocate_id == id[0]) begin
+          if (id_allocate[id]) begin
             id_active[id] <= 1'b1;
             id_presented[id] <= 1'b0;
             id_accepted[id] <= 1'b0;
@@ -336,10 +347,10 @@ module lsu_refill
 
   always_ff @(posedge clk) begin
     for (int id = 0; id < 2; id++) begin
-      if (allocate && allocate_id == id[0]) begin
-        id_line[id] <= candidate_line;
-        id_way[id] <= victim_way;
-        id_tag[id] <= miss_tag[candidate_pipe];
+      if (id_allocate[id]) begin
+        id_line[id] <= miss_line[allocate_pipe[id]];
+        id_way[id] <= victim_way[allocate_pipe[id]];
+        id_tag[id] <= miss_tag[allocate_pipe[id]];
       end
     end
   end
