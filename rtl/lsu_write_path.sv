@@ -45,7 +45,8 @@ module lsu_write_path
   output logic [15:0]         l2_st_mask
 );
 
-  localparam int DEPTH = 4;
+  localparam int DEPTH = 8;
+  localparam int INDEX_BITS = $clog2(DEPTH);
 
   // ENTRIES
   logic [DEPTH-1:0]        entry_valid;
@@ -60,10 +61,10 @@ module lsu_write_path
   logic [DEPTH-1:0][127:0] entry_data;
   logic [DEPTH-1:0]        entry_clk;
 
-  logic [1:0]              tail;
-  logic [1:0]              bank_pointer;
-  logic [1:0]              st_pointer;
-  logic [1:0]              head;
+  logic [INDEX_BITS-1:0]   tail;
+  logic [INDEX_BITS-1:0]   bank_pointer;
+  logic [INDEX_BITS-1:0]   st_pointer;
+  logic [INDEX_BITS-1:0]   head;
 
   // TAKE
   logic [51:6]             next_line;
@@ -82,18 +83,18 @@ module lsu_write_path
   logic                    rmw_stall_q;
   logic                    op_b_valid;
   logic                    op_b_rmw;
-  logic [1:0]              op_b_index;
+  logic [INDEX_BITS-1:0]   op_b_index;
   logic [7:0]              op_b_read;
   logic [7:0]              op_b_write;
   logic                    op_c_valid;
   logic                    op_c_rmw;
-  logic [1:0]              op_c_index;
+  logic [INDEX_BITS-1:0]   op_c_index;
   logic [7:0]              op_c_read;
   logic [7:0]              op_c_write;
   logic                    op_d_valid;
-  logic [1:0]              op_d_index;
+  logic [INDEX_BITS-1:0]   op_d_index;
   logic [7:0]              op_d_write;
-  logic [1:0]              present_index;
+  logic [INDEX_BITS-1:0]   present_index;
 
   // STORE-THROUGH
   logic                    st_free;
@@ -102,7 +103,7 @@ module lsu_write_path
   logic                    st_last;
   logic                    st_owned;
   logic                    st_entry_last;
-  logic [1:0]              st_entry;
+  logic [INDEX_BITS-1:0]   st_entry;
   logic                    st_clk;
   logic [127:0]            st_lanes;
   logic [15:0]             st_lane_mask;
@@ -208,10 +209,10 @@ module lsu_write_path
       entry_st_left <= '0;
       entry_timer <= '0;
       entry_hit <= '0;
-      tail <= 2'd0;
-      bank_pointer <= 2'd0;
-      st_pointer <= 2'd0;
-      head <= 2'd0;
+      tail <= '0;
+      bank_pointer <= '0;
+      st_pointer <= '0;
+      head <= '0;
     end
     else begin
       for (int entry = 0; entry < DEPTH; entry++) begin
@@ -232,12 +233,12 @@ module lsu_write_path
         entry_st_done[tail] <= (write_next.lane_mask == 32'd0);
         entry_hit[tail] <= next_hit;
         entry_timer[tail] <= 3'd0;
-        tail <= tail + 2'd1;
+        tail <= tail + 1'b1;
       end
 
       if (bank_skip || (bank_request && bank_grant)) begin
         entry_bank_done[bank_pointer] <= 1'b1;
-        bank_pointer <= bank_pointer + 2'd1;
+        bank_pointer <= bank_pointer + 1'b1;
       end
 
       // The last bank write lands two cycles after the grant, or three for a read-merge-write,
@@ -257,14 +258,14 @@ module lsu_write_path
       end
 
       if (entry_valid[st_pointer] && (entry_st_left[st_pointer] == 2'd0 || (st_load && st_entry_last)))
-        st_pointer <= st_pointer + 2'd1;
+        st_pointer <= st_pointer + 1'b1;
 
       if (l2_st_valid && l2_st_ready && st_owned && st_last)
         entry_st_done[st_entry] <= 1'b1;
 
       if (release_head) begin
         entry_valid[head] <= 1'b0;
-        head <= head + 2'd1;
+        head <= head + 1'b1;
       end
     end
   end
