@@ -68,8 +68,8 @@ Both resets are synchronous and active low. ``rst_n`` is sampled on ``clk`` and
   walks its tags for 64 cycles, rejecting all requests until the walk ends. The L2
   keeps running. A miss request or store-through already on the L2 port stays there
   until the L2 takes it, and refills of misses from before the reset are taken and
-  dropped. The refill port takes those beats while ``rst_n`` is low because the logic
-  behind it is reset only by both resets together. Dispatch resets its queue
+  dropped. The refill port takes and drops those beats, except from the second cycle of
+  the reset to the first cycle after it, when its ready is low. Dispatch resets its queue
   positions and credits at the same time.
 * ``cfg_rst_n`` alone. The configuration registers and the error log return to their
   reset values, and the AXI4-Lite outputs stay low. The AXI4-Lite master must be reset

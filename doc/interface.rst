@@ -667,7 +667,8 @@ in cycle ``n`` and taken must return its data without replay when all of these h
 * every older store had its address taken and its data presented in cycle ``n-3`` or
   earlier,
 * every line that it reads was filled by a refill whose beat 1 was accepted in cycle
-  ``n-8`` or earlier, with no core reset and no parity injection into that set since,
+  ``n-8`` or earlier, with no core reset since, and no parity injection into that set
+  since that miss's victim invalidation,
 * no other load of the same set, presented from that refill up to cycle ``n``, returned
   replay, was a first piece or was killed by a flush.
 
@@ -721,7 +722,9 @@ or before cycle ``f`` whose tag is at or after the flush tag, which means that
 the uncommitted stores from ``cmp_flush_sqid`` to the tail, including a store address
 presented in cycle ``f`` at such a position, and the tail moves back to
 ``cmp_flush_sqid`` from cycle ``f+1``. Store data presented in cycle ``f`` for a
-discarded position is dropped. Loads presented from cycle ``f+1`` are not affected.
+discarded position is dropped. Loads presented from cycle ``f+1`` are not affected. A
+request presented in cycle ``f`` is taken or rejected by the rules of section Issue and
+reject, whether or not the flush kills it.
 
 L2 channels
 ===========
@@ -848,13 +851,15 @@ Error events
 
 Error log
    Each event is taken at the first ``cfg_clk`` edge after the core edge at which it
-   occurs. ``count`` adds the number of events taken, saturating at 255, and clears only
+   occurs. A lookup's event occurs at the edge that ends cycle ``n+2`` for the first pass
+   of a request presented in cycle ``n``. ``count`` adds the number of events taken, saturating at 255, and clears only
    on a configuration reset. When ``valid`` was clear, ERROR_INFO takes the first event
    (the earlier core cycle, then the lower copy) and ``valid`` sets. ``overflow`` sets
    when an event is taken while ``valid`` is set, or when more than one is taken at the
    edge that sets ``valid``. ERROR_INFO holds while ``valid`` is set and keeps its value
    after ``valid`` is cleared. Writing 1 to ERROR_STATUS bit 0 clears ``valid`` and
-   ``overflow``, and an event taken at the same edge is recorded after the clear.
+   ``overflow``, and a write of 1 to bit 1 alone changes nothing. An event taken at the
+   same edge as a clear is recorded after the clear.
 
 Resets
 ======
@@ -872,7 +877,8 @@ Core reset
    returns no result after cycle ``k``. The store queue is emptied,
    ``iss_sq_free`` is low until a store taken after the walk is released, and store data
    and completion inputs presented in cycles ``k`` to ``r+63`` are ignored. The
-   configuration registers and the error log are not touched. What happens to L2 traffic
+   configuration registers and the error log are not touched. Whether an access presented
+   in cycle ``k-2`` or ``k-1`` logs its error event is free. What happens to L2 traffic
    in flight is given in section Where requests meet.
 
 Configuration reset
@@ -1027,10 +1033,10 @@ A core reset with a miss request pending
 
 A core reset with a refill in flight
    Every id outstanding at the reset is draining, and an id that is free at the reset stays
-   free, so misses after the reset can use it at once. ``l2_rfl_ready`` is low while ``rst_n``
-   is low, because no port takes a transfer while the logic behind it is in reset. From
-   the first cycle after ``rst_n`` rises the beats of a draining id are accepted and
-   dropped without any write. A draining id becomes free once its
+   free, so misses after the reset can use it at once. With cycles ``k`` and ``r`` as in
+   section Resets, ``l2_rfl_ready`` is low in cycles ``k+1`` to ``r``. A beat taken in cycle
+   ``k`` counts for its id and is dropped, and from cycle ``r+1`` the beats of a draining id
+   are accepted and dropped without any write. A draining id becomes free once its
    beat 1 has been accepted, and a new miss takes only a free id. Only a period with both
    resets low frees a draining id before its beats have come.
 
