@@ -34,8 +34,13 @@ otherwise. A load that cannot finish is returned with replay, and issue sends it
 The cache does not allocate on a store miss. Every store is written through to the L2,
 and a store that hits also writes the cache.
 
-Throughput is two loads and one store address per cycle when the loads do not meet on a
-bank. Our measured workload is a unit-stride stream of 16-byte loads aligned to 16 bytes
+Throughput is two loads and one store per cycle when the loads do not meet on a bank:
+issue presents two loads and one store address each cycle, and the write path completes
+one store per cycle (writes its banks, sends its store-through to the L2 and releases
+it). The latency run measures the store rate as stores released per cycle while a full
+queue of committed 8-byte stores on banks 4 to 7 drains beside two loads a cycle on banks
+0 and 2, with the L2 taking every store-through at once; the goal is at least 1.0. Our
+measured workload is a unit-stride stream of 16-byte loads aligned to 16 bytes
 that hit in the cache, with one store per four loads. Two such loads use four banks per
 cycle and never meet, and the stores find free banks, so the stream reaches 2.0 loads per
 cycle by arithmetic against the specification's 1.8. A stream offset by 8 bytes crosses
@@ -301,7 +306,7 @@ covers no byte.
 Write path
 ==========
 
-The write path takes committed entries from the head in order, and several may be in
+The write path takes committed entries from the head in order, and up to eight may be in
 flight. For each store it:
 
 1. waits while a miss is in progress on one of its lines (draining ids aside), until that
@@ -883,7 +888,10 @@ seconds. Each ends with ``BENCH PASS`` and has a watchdog.
      - One load at each of the eight banks with no conflict or store wait. Prints
        ``FIGURE load_to_use_cycles N``, the worst over the banks, counted in edges from the
        issue port register's capture to the result port register's capture (a load
-       presented in cycle n with its result in cycle n+9 counts 8).
+       presented in cycle n with its result in cycle n+9 counts 8). Then, four times, commits
+       a full queue of 8-byte stores to warmed lines on banks 4 to 7 at once while two
+       8-byte loads a cycle run on banks 0 and 2, and prints ``FIGURE stores_per_cycle X``,
+       the stores released per cycle from the first release of each batch to its last.
    * - forward
      - Forwarding byte by byte from several stores, data or address not yet arrived, a
        younger store, the wrap bit and a full queue, partial and full stores to one
@@ -895,7 +903,8 @@ seconds. Each ends with ``BENCH PASS`` and has a watchdog.
        split pieces with the residue kept and overwritten, and page-crossing errors.
    * - miss
      - Misses and refills, victim choice, two misses to one line (same cycle and replay
-       before the refill) and to one set, no free miss id, a store miss followed by a load
+       before the refill) and to one set, two misses to different sets in one cycle with
+       both ids free, no free miss id, a store miss followed by a load
        miss of its line before commit, a store in lookup during an eviction, and the
        store-through ordering rule.
    * - commit_flush
