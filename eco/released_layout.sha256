@@ -1,1 +1,1 @@
-90f019dbee7404bc1ff8fa81b4c151e83d2fcf48d94478d42298a50643b12257  6_final.def of layout full-7, release 1.0
+06d7aa9892aff0c2f7072ccd445d9c14bfbc704307d9c90dcbddbddac3498489  6_final.def of layout full-8, release 1.0
