@@ -130,18 +130,32 @@ foreach bit $bits {
   set shared [common $value $select]
   set own [minus $value $shared]
 
+  set replaces 0
   if {(($id_new >> $bit) & 1) == 0} {
     # value & ~(s1 & s2) = value & (~s1 | ~s2), with each ~s taken from the input of the inverter that drives s
-    set inputs {}
-    foreach net $select {
-      set inverse [inverter_input $net]
-      if {$inverse == "NULL"} { error "eco: select net [$net getName] is not driven by an inverter" }
-      lappend inputs $inverse
+    set inputs [lmap net $select {inverter_input $net}]
+    if {[llength $select] != 2 || [llength $own] == 0} { error "eco: bit $bit has no two-input clear" }
+    if {"NULL" ni $inputs} {
+      set master OA21x2_ASAP7_75t_R
+      set patched [lindex $own 0]
+      set connections [list A1 [lindex $inputs 0] A2 [lindex $inputs 1] B]
+    } else {
+      # Where a select net has no inverse, an own net that is an OR of two inverters, ~p | ~q, is
+      # replaced: (~p | ~q) & ~(s1 & s2) = ~(p & q | s1 & s2), one AND-OR-invert cell.
+      set patched ""
+      foreach net $own {
+        set cell [driver $net]
+        if {$cell == "NULL" || ![string match OR2x* [[$cell getMaster] getName]]} continue
+        set pq [lmap pin {A B} {inverter_input [[$cell findITerm $pin] getNet]}]
+        if {"NULL" in $pq} continue
+        set patched $net
+        break
+      }
+      if {$patched eq ""} { error "eco: bit $bit has no inverse select and no own OR of two inverters" }
+      set master AOI22x1_ASAP7_75t_R
+      set connections [list A1 [lindex $pq 0] A2 [lindex $pq 1] B1 [lindex $select 0] B2 [lindex $select 1]]
+      set replaces 1
     }
-    if {[llength $inputs] != 2 || [llength $own] == 0} { error "eco: bit $bit has no two-input clear" }
-    set master OA21x2_ASAP7_75t_R
-    set patched [lindex $own 0]
-    set connections [list A1 [lindex $inputs 0] A2 [lindex $inputs 1] B]
   } else {
     # shared & own | shared & other = shared & (own | other), when one net of each term is its own
     set other [minus $select $shared]
@@ -155,7 +169,7 @@ foreach bit $bits {
   foreach pin $term {
     if {[source_net [lindex $pin 1]] == $patched} { set patch_pin [lindex $pin 0] }
   }
-  lappend connections [$patch_pin getNet]
+  if {!$replaces} { lappend connections [$patch_pin getNet] }
   lappend patches [list $bit $flop $patch_pin $master $connections]
 }
 

@@ -46,8 +46,11 @@ max = 0
 figure = "cells_removed"
 max = 0
 
-# The cell that clears a bit reads the two inverse select nets and the old value, the cell that sets a bit
-# reads one select net and the old value, and each drives a new net: 4 + 3 nets.
+# The cell that sets a bit reads one select net and the old value and drives a new net: 3 nets. The cell
+# that clears a bit reads the two inverse select nets and the old value (4 nets with its own), or, where a
+# select net has no inverse in the netlist, the two select nets and the two inputs of the OR of inverters
+# that made the old value, whose net loses that pin (6 nets). Layout full-8 takes the second: 3 + 6 nets,
+# one of them shared.
 [[goal]]
 figure = "nets_rerouted"
-max = 7
+max = 8
