@@ -101,6 +101,9 @@ export POST_GLOBAL_ROUTE_TCL   = $(abspath $(FLOW_DIR)/global_route_post.tcl)
 export UPPER_LAYER_ADJUSTMENT  = 0.15
 export ESCAPE_LAYER_ADJUSTMENT = 0.08
 export PORT_BUFFER             = BUFx2_ASAP7_75t_L
+# full-8: a hold delay cell added at this stage drove tag SRAM address pins at 409 ps in sign-off's
+# extraction against the 320 ps limit; slew is repaired again after hold repair, with a 10% margin.
+export GRT_SLEW_MARGIN         = 10
 
 # DETAILED ROUTE
 export POST_DETAIL_ROUTE_TCL = $(abspath $(FLOW_DIR)/detail_route_post.tcl)

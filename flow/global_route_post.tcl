@@ -24,6 +24,17 @@ foreach port [get_ports -filter "direction == input"] {
     -buffer_name port_buffer_$index -net_name port_buffer_net_$index
   lappend buffered $name
 }
+
+# SLEW AFTER HOLD REPAIR
+# The stage's hold repair adds delay cells after its last design repair, and a weak one can drive a long
+# net (full-8: HB1xp67 hold26028 drove two tag SRAM address pins 40 and 86 um away at 391 ps in the
+# extraction, against the 320 ps limit). With GRT_SLEW_MARGIN set (percent), slew and capacitance are
+# repaired again with that margin, then hold for the ends that miss its margin after it.
+if {[info exists ::env(GRT_SLEW_MARGIN)] && $::env(GRT_SLEW_MARGIN) ne ""} {
+  estimate_parasitics -global_routing
+  repair_design -slew_margin $::env(GRT_SLEW_MARGIN) -cap_margin $::env(GRT_SLEW_MARGIN)
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -hold_missed_only
+}
 detailed_placement
 global_route -end_incremental
 puts "global_route_post: buffers added at [llength $buffered] inputs: [join $buffered { }]"
