@@ -77,8 +77,12 @@ if {[info exists ::env(USEFUL_SKEW_BUFFER)] && $::env(USEFUL_SKEW_BUFFER) ne ""}
 # SLEW
 # With SLEW_MARGIN set, pins whose slew from the extraction comes within that share of the limit are
 # repaired first, since sign-off's extraction reads slower edges than the flow's estimates.
+# The functional constraints hold scan_en constant, which hides its nets from the repair, while sign-off
+# judges slew in every mode: the case analysis is lifted for this repair, as in the clock tree stage.
 if {[info exists ::env(SLEW_MARGIN)] && $::env(SLEW_MARGIN) ne ""} {
+  unset_case_analysis [get_ports scan_en]
   repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(SLEW_MARGIN)
+  set_case_analysis 0 [get_ports scan_en]
 }
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -sequence {size buffer unbuffer swap vt_swap} -skip_placing_again
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -hold_missed_only
