@@ -1,1 +1,1 @@
-06d7aa9892aff0c2f7072ccd445d9c14bfbc704307d9c90dcbddbddac3498489  6_final.def of layout full-8, release 1.0
+beddda2c8d816843224806260bad1b7832a66d34544f9ccf6618ed1db46dc24f  6_final.def of layout full-9, release 1.0
