@@ -11,8 +11,8 @@ VIEW_MODES = func shift
 VIEW_LEFS = $(call flow_variable,TECH_LEF) $(call flow_variable,SC_LEF) $(call flow_variable,ADDITIONAL_LEFS)
 mode_sdc = $(abspath $(if $(filter shift,$(1)),$(SHIFT_SDC),$(FUNC_SDC)))
 
-# The run that made the layout, and the ECO that changed it, for the manifest: make views LAYOUT_RUN=full-9
-LAYOUT_RUN ?= full-8
+# The run that made the layout, and the ECO that changed it, for the manifest: make views LAYOUT_RUN=full-10
+LAYOUT_RUN ?= full-9
 LAYOUT_ECO ?=
 LAYOUT_GRADE ?=
 
