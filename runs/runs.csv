@@ -57,3 +57,11 @@ compact-2,as compact-1; the clock buffers of the L2 band join its group (clock t
 compact-2e,as compact-2 with the slew and timing ECO on its routed database,ECO and final,14.9,0.0,12.3,31,0,29609,69,compact-2.rst
 signoff-8,frozen RTL for full-7; its patched copies for eco-1 g975-5 and compact-2e,whole sign-off of the four with --record (all four SIGNOFF PASS; figures of compact-2e),11.1,0.0,11.9,31,0,29609,69,signoff-8.rst
 release-4,frozen RTL for full-7; its patched copies for eco-1 g975-5 and compact-2e,whole sign-off of the four with --release (all four SIGNOFF PASS; figures of compact-2e; the others as in signoff-8),11.1,0.0,11.9,31,0,29609,69,release-4.rst
+full-8,RTL revision (AXI4-Lite readies; two misses of one cycle; eight write path entries),final; sign-off stopped after its electrical check (slew 409 ps at a hold delay cell),9.3,0.0,7.2,not recorded,0,not recorded,56,signoff-9.rst
+eco-2,patched copy of the RTL revision (ID revision 2) on full-8,ECO and final; sign-off stopped (slew of full-8),9.3,0.0,7.2,not recorded,0,not recorded,56,signoff-9.rst
+compact-3,patched RTL revision (ID revision 4); 900 MHz synthesis; the derivative's settings,ECO and final; sign-off stopped after its electrical check (slew 342 ps on scan enable nets),18.4,0.0,8.6,not recorded,0,not recorded,71,signoff-9.rst
+full-9,as full-8 with slew repaired after the global route stage's hold repair,final,9.0,0.0,6.7,not recorded,0,30250,56,signoff-9.rst
+eco-3,patched copy of the RTL revision (ID revision 2) on full-9,ECO and final,9.0,0.0,6.7,not recorded,0,30250,56,signoff-9.rst
+compact-4,as compact-3 with the ECO's slew repair seeing scan_en,ECO and final,18.4,0.0,8.6,not recorded,0,30263,71,signoff-9.rst
+g975-6,patched RTL revision (ID revision 3); 975 MHz synthesis; the grade's settings,timing ECO and final (our grouping),-16.6,-114.7,8.8,not recorded,0,not recorded,not recorded,g975-6.rst
+signoff-9,RTL revision for full-9; its patched copies for eco-3 and compact-4,sign-off of 1.0 1.1 and 1.3 with --record in the working build (all three SIGNOFF PASS),12.3,0.0,6.0,not recorded,0,30250,56,signoff-9.rst

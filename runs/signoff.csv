@@ -3,20 +3,21 @@ lsu,bench_cycles,5630
 lsu,bench_load_to_use_cycles,8
 lsu,bench_loads_per_cycle,2
 lsu,bench_offset_loads_per_cycle,1.6
+lsu,bench_stores_per_cycle,1
 lsu,bench_stream_from_ns,1703.2
 lsu,bench_stream_to_ns,3936.3
-lsu,cell_area_um2,8828.83
+lsu,cell_area_um2,9396.59
 lsu,core_area_um2,53857.4
 lsu,die_area_um2,55922.6
 lsu,excepted_endpoints,0
 lsu,exceptions,2
-lsu,hold_slack_ns,0.008009
+lsu,hold_slack_ns,0.005993
 lsu,period_ns,1.111
-lsu,power_mw,159.729
-lsu,setup_slack_ns,0.02403
-lsu,synth_cells,47978
-lsu,timed_endpoints,48520
-lsu,wire_length_um,871258
+lsu,power_mw,159.965
+lsu,setup_slack_ns,0.012303
+lsu,synth_cells,49498
+lsu,timed_endpoints,52150
+lsu,wire_length_um,893270
 lsu_975,bench_cycles,5630
 lsu_975,bench_load_to_use_cycles,8
 lsu_975,bench_loads_per_cycle,2
@@ -39,36 +40,38 @@ lsu_compact,bench_cycles,5630
 lsu_compact,bench_load_to_use_cycles,8
 lsu_compact,bench_loads_per_cycle,2
 lsu_compact,bench_offset_loads_per_cycle,1.6
+lsu_compact,bench_stores_per_cycle,1
 lsu_compact,bench_stream_from_ns,1703.2
 lsu_compact,bench_stream_to_ns,3936.3
-lsu_compact,cell_area_um2,8837.1
+lsu_compact,cell_area_um2,9491.19
 lsu_compact,core_area_um2,42869.2
 lsu_compact,die_area_um2,44715.1
 lsu_compact,die_aspect,1.49937
 lsu_compact,excepted_endpoints,0
 lsu_compact,exceptions,2
-lsu_compact,hold_slack_ns,0.011852
+lsu_compact,hold_slack_ns,0.007999
 lsu_compact,period_ns,1.111
-lsu_compact,power_mw,159.767
-lsu_compact,setup_slack_ns,0.011072
-lsu_compact,synth_cells,46850
-lsu_compact,timed_endpoints,48520
-lsu_compact,wire_length_um,872116
+lsu_compact,power_mw,160.769
+lsu_compact,setup_slack_ns,0.015199
+lsu_compact,synth_cells,48979
+lsu_compact,timed_endpoints,52150
+lsu_compact,wire_length_um,925304
 lsu_eco,bench_cycles,5630
 lsu_eco,bench_load_to_use_cycles,8
 lsu_eco,bench_loads_per_cycle,2
 lsu_eco,bench_offset_loads_per_cycle,1.6
+lsu_eco,bench_stores_per_cycle,1
 lsu_eco,bench_stream_from_ns,1703.2
 lsu_eco,bench_stream_to_ns,3936.3
-lsu_eco,cell_area_um2,8829.02
+lsu_eco,cell_area_um2,9396.82
 lsu_eco,core_area_um2,53857.4
 lsu_eco,die_area_um2,55922.6
 lsu_eco,excepted_endpoints,0
 lsu_eco,exceptions,2
-lsu_eco,hold_slack_ns,0.008009
+lsu_eco,hold_slack_ns,0.005993
 lsu_eco,period_ns,1.111
-lsu_eco,power_mw,159.729
-lsu_eco,setup_slack_ns,0.02403
-lsu_eco,synth_cells,46790
-lsu_eco,timed_endpoints,48520
-lsu_eco,wire_length_um,871264
+lsu_eco,power_mw,159.965
+lsu_eco,setup_slack_ns,0.012303
+lsu_eco,synth_cells,50575
+lsu_eco,timed_endpoints,52150
+lsu_eco,wire_length_um,893302
