@@ -10,7 +10,8 @@ layout, DR-22 from the same review of the ECO for release 1.1, and DR-23 to DR-2
 review of the plan and limits of the 975 MHz speed grade (release 1.2). DR-29 to DR-31 are
 the closure steps of that grade which changed the design, each with the report that gave
 its reason. DR-32 to DR-36 come from a review of the plan of the compact derivative
-(release 1.3), and DR-37 to DR-40 are its closure steps that changed the design. Runs are named by the testbench's ``+test`` name. The fixes are part of
+(release 1.3), and DR-37 to DR-40 are its closure steps that changed the design. DR-41 and
+DR-42 are closure steps of the layouts of the RTL revision. Runs are named by the testbench's ``+test`` name. The fixes are part of
 *Gallinule-LSU specification* and *Gallinule-LSU interface*.
 
 .. list-table::
@@ -387,3 +388,21 @@ its reason. DR-32 to DR-36 come from a review of the plan of the compact derivat
        clock net at TT read 48.8 ps in our own session (compact-2e), and sign-off's clock slew
        31.7 ps in signoff-8.
      - runs/compact-2.rst; clock check of the derivative's sign-off in signoff-8
+   * - DR-41
+     - Release 1.0 on the RTL revision: sign-off read 409 ps of slew (limit 320 ps) at an
+       HB1xp67 hold delay cell that the global route stage's hold repair had put on two tag
+       SRAM address pins 40 and 86 um away, after that stage's last design repair (full-8).
+     - medium
+     - The step after the global route stage (``flow/global_route_post.tcl``) repairs slew
+       and capacitance again within ``GRT_SLEW_MARGIN`` (10% for 1.0), then hold for the ends
+       that miss its margin: 4 cells resized and 1 hold buffer added in full-9, whose
+       extraction has no pin over the slew limit.
+     - runs/signoff-9.rst; electrical check of 1.0's sign-off on full-8
+   * - DR-42
+     - Compact derivative on the RTL revision: sign-off read 329 to 342 ps of slew at nine
+       pins of the scan enable nets (compact-3), which the functional constraints hold
+       constant, so the ECO's slew repair did not see them.
+     - medium
+     - The ECO's slew repair (``flow/timing_eco.tcl``) lifts the case analysis on
+       ``scan_en``, as the clock tree stage does for its own repair (compact-4).
+     - runs/signoff-9.rst; electrical check of the derivative's sign-off on compact-3

@@ -9,21 +9,21 @@ on the south. These notes say what the parent must provide and what it can rely 
 port-level behaviour is specified in *Gallinule-LSU interface*.
 
 The block is 193.752 um wide and 288.63 um tall. The layout figures below come from the
-routed layout of run full-7 (release 1.0) and the views that ``make views`` built from it,
-and the sign-off figures from record signoff-4, the whole sign-off run with ``--record`` on
-that layout, which passed. ``make signoff`` rebuilt full-7 exactly (the same placed DEF and
-routed netlist) from a clean checkout.
+routed layout of run full-9 (release 1.0 on the revised RTL) and the views that ``make
+views`` built from it, and the sign-off figures from its sign-off run with ``--record``
+(signoff-9), which passed. The layout before the revision, full-7, had the same outline,
+pins, macros and grid.
 
-Release 1.1 is full-7 with one functional ECO, which sets the revision byte of the ID
+Release 1.1 is full-9 with one functional ECO, which sets the revision byte of the ID
 register (*Gallinule-LSU interface*, section Register map) and changes nothing else. Its
-sign-off compares it with full-7 and found the ports, pin shapes, pin order, outline,
+sign-off compares it with full-9 and found the ports, pin shapes, pin order, outline,
 placement and clock tree unchanged, with two cells added in the sites of fill cells and
-seven nets routed again (run signoff-5). Every figure of these notes therefore holds for
-1.1 as well, and the own checks of signoff-5 gave the same insertion delays on both
-layouts. The views handed over for 1.1 come from ``make eco-views``, and their manifest
-names the ECO and its layout run, eco-1.
+eight nets routed again (run signoff-9). Every figure of these notes therefore holds for
+1.1 as well, and the own checks gave the same insertion delays on both layouts. The views
+handed over for 1.1 come from ``make eco-views``, and their manifest names the ECO and its
+layout run, eco-3.
 
-Run full-7 places the pins in the order of the table below. The floorplan check found every
+Run full-9 places the pins in the order of the table below. The floorplan check found every
 port at its place in that order, and ``make views`` checked that the abstract lists the pins
 in the same order, each on its edge and layer.
 
@@ -148,7 +148,7 @@ late, and names the register nearest that mean as the reference. Each budget the
 from the reference register's arrival. The hand-off SDC states the same budgets as plain
 delays from the clock edge, so it needs nothing but the layout. Because the arrival
 differs by about 100 ps between the corners, there is one file per mode and corner. The
-arrivals of run full-7, from the flow's extraction:
+arrivals of run full-9, from the flow's extraction:
 
 .. list-table::
    :header-rows: 1
@@ -163,62 +163,62 @@ arrivals of run full-7, from the flow's extraction:
    * - func
      - slow
      - clk
-     - 257.5 ps
-     - ``u_bank4.read_data[26]``
-     - 238.1 ps, 276.8 ps
+     - 264.7 ps
+     - ``u_store_queue.g_entry[3].data_q[91]``
+     - 245.0 ps, 284.4 ps
    * - func
      - slow
      - cfg_clk
-     - 251.4 ps
+     - 259.0 ps
      - ``u_config.held_address[7]``
-     - 232.4 ps, 270.5 ps
+     - 240.3 ps, 277.8 ps
    * - func
      - fast
      - clk
-     - 148.4 ps
-     - ``u_store_queue.g_forward[0].u_forward.result_lane_data[126]``
-     - 137.6 ps, 159.2 ps
+     - 152.3 ps
+     - ``u_store_queue.g_forward[0].u_forward.stage6_select[143]``
+     - 141.5 ps, 163.2 ps
    * - func
      - fast
      - cfg_clk
-     - 145.5 ps
-     - ``u_config.log_info[5]``
-     - 135.0 ps, 155.9 ps
+     - 149.4 ps
+     - ``u_config.read_data[12]``
+     - 139.2 ps, 159.7 ps
    * - shift
      - slow
      - clk
-     - 257.4 ps
-     - ``u_store_queue.g_entry[2].data_q[67]``
-     - 238.0 ps, 276.8 ps
+     - 264.6 ps
+     - ``u_write_path.entry_valid[1]``
+     - 245.5 ps, 283.8 ps
    * - shift
      - fast
      - clk
-     - 148.4 ps
-     - ``u_write_path.g_entry[2].block_q[5]``
-     - 138.3 ps, 158.5 ps
+     - 152.3 ps
+     - ``u_store_queue.g_forward[0].u_forward.stage5_behind[7]``
+     - 141.7 ps, 162.9 ps
 
 An input's maximum delay is its budget plus the late arrival, and its minimum delay is the
 early arrival. An output's maximum delay is its budget less the early arrival, and its
 minimum delay is the late arrival, negated. A delay on ``cfg_clk`` already counts from
 that clock's arrival at the divider's gate, so its numbers hold only the rest of the way.
 Its input delays are also widened by the gate's spread between early and late arrival
-(26.6 ps at the slow corner on full-7), which the timer credits back as common clock path.
-At the slow corner a 445 ps input budget on ``clk`` thus becomes 721.839 ps and a 445 ps
-output budget 206.878 ps.
+(25.8 ps at the slow corner on full-9), which the timer credits back as common clock path.
+At the slow corner a 445 ps input budget on ``clk`` thus becomes 729.405 ps and a 445 ps
+output budget 200.033 ps.
 
 A plain delay gets no credit for clock path that a port register shares with the
 reference register, so the hand-off SDC is stricter than our own at some ports, by up to
-23.6 ps at the slow corner on full-7 (the hold check of ``scan_out[5]``). Sign-off's own
-extraction of full-7 puts the mean arrival on ``clk`` at 259.0 ps (slow) and 149.9 ps (fast),
-about 1.5 ps later than the flow's (run signoff-4, clocks).
+25.8 ps at the slow corner on full-9 (the hold check of ``cfg_wready``). Sign-off's own
+extraction of full-9 puts the mean arrival at the port registers of ``clk`` at 266.9 ps (slow)
+and 153.9 ps (fast) (run signoff-9, clocks).
 
 ``make views`` checks each hand-off SDC against the mode's own constraints, on the same
 layout and corner, and fails when the copy sources a file, names sign-off's SDC procedures
 or an inner reference pin, differs in clocks, port delays, loads, drivers or exceptions, or
 leaves any port slack more lenient. The same check runs alone as ``make check-handoff-sdc
-CHECK_SDC=file CHECK_MODE=func CHECK_CORNER=slow``. On full-7 all four files pass, and
-the worst port slack under the functional hand-off SDC is +22.0 ps at the slow corner
-(``cmp_flush_sqid[1]``).
+CHECK_SDC=file CHECK_MODE=func CHECK_CORNER=slow``. On full-9 all four files pass, and
+the worst port slack under the functional hand-off SDC is +7.7 ps at the slow corner
+(``cfg_rst_n``, to the AXI4-Lite readies and valids that it gates).
 
 Insertion delay and skew
 ========================
@@ -233,7 +233,7 @@ group that faces it.
 ``make views`` writes the report for each corner (``lsu_insertion_slow.rpt``,
 ``lsu_insertion_fast.rpt``) from the routed layout and its extraction. A register counts
 for a group when it captures from one of the group's inputs or launches one of its
-outputs. The excerpt below is from the layout of run full-7, in ps.
+outputs. The excerpt below is from the layout of run full-9, in ps.
 
 .. list-table::
    :header-rows: 1
@@ -249,115 +249,115 @@ outputs. The excerpt below is from the layout of run full-7, in ps.
    * - iss_ld0
      - clk
      - 48
-     - 237.9 / 240.0 / 254.1
-     - 135.2 / 137.0 / 144.4
-     - 16.1
-     - 9.2
+     - 259.7 / 261.1 / 265.3
+     - 149.4 / 150.7 / 155.6
+     - 5.6
+     - 6.2
    * - iss_ld1
      - clk
      - 48
-     - 245.6 / 246.9 / 253.2
-     - 141.9 / 142.9 / 143.9
-     - 7.6
-     - 2.0
+     - 255.6 / 257.2 / 267.1
+     - 149.2 / 150.7 / 156.1
+     - 11.5
+     - 6.9
    * - iss_st
      - clk
      - 47
-     - 252.9 / 259.8 / 260.6
-     - 143.8 / 148.0 / 148.5
-     - 7.7
-     - 4.7
+     - 254.3 / 257.0 / 267.1
+     - 146.0 / 148.4 / 156.0
+     - 12.8
+     - 10.1
    * - std
      - clk
      - 2,340
-     - 248.6 / 255.6 / 264.6
-     - 140.8 / 146.3 / 152.4
-     - 16.0
-     - 11.6
+     - 253.1 / 260.3 / 277.3
+     - 144.4 / 149.5 / 157.8
+     - 24.2
+     - 13.4
    * - res0
      - clk
      - 138
-     - 252.7 / 254.8 / 258.6
-     - 146.2 / 148.0 / 153.6
-     - 5.8
-     - 7.4
+     - 259.7 / 266.0 / 267.8
+     - 148.9 / 153.6 / 155.3
+     - 8.2
+     - 6.4
    * - res1
      - clk
      - 138
-     - 243.3 / 257.1 / 259.9
-     - 140.1 / 148.3 / 149.9
-     - 16.6
-     - 9.8
+     - 257.0 / 257.7 / 265.4
+     - 148.4 / 149.0 / 152.1
+     - 8.4
+     - 3.6
    * - xlt
      - clk
      - 120
-     - 240.4 / 242.6 / 245.9
-     - 138.1 / 141.6 / 143.7
-     - 5.5
-     - 5.6
+     - 243.3 / 253.2 / 260.8
+     - 142.0 / 147.9 / 151.6
+     - 17.5
+     - 9.7
    * - cmp
      - clk
      - 247
-     - 240.7 / 254.0 / 270.2
-     - 135.6 / 145.0 / 152.4
-     - 29.5
-     - 16.7
+     - 244.3 / 264.2 / 279.3
+     - 142.2 / 152.8 / 162.1
+     - 35.0
+     - 20.0
    * - l2
      - clk
-     - 527
-     - 239.7 / 255.4 / 276.3
-     - 141.7 / 151.7 / 158.0
-     - 36.5
-     - 16.3
+     - 540
+     - 245.3 / 261.9 / 268.4
+     - 144.2 / 153.3 / 158.5
+     - 23.1
+     - 14.3
    * - cfg
      - cfg_clk
      - 84
-     - 250.2 / 251.4 / 253.3
-     - 144.4 / 145.5 / 146.8
-     - 3.1
-     - 2.4
-   * - scan
-     - clk
-     - 15
-     - 247.2 / 256.2 / 268.9
-     - 142.8 / 148.5 / 156.1
-     - 21.7
-     - 13.3
+     - 256.4 / 259.1 / 260.4
+     - 147.6 / 149.4 / 150.6
+     - 4.0
+     - 2.9
    * - scan
      - cfg_clk
      - 1
-     - 251.2
-     - 145.2
+     - 259.5
+     - 149.8
      - 0
      - 0
+   * - scan
+     - clk
+     - 15
+     - 256.3 / 261.5 / 278.4
+     - 145.5 / 150.7 / 163.5
+     - 22.2
+     - 18.0
    * - div_phase
      - clk
      - 1
-     - 254.3
-     - 147.1
+     - 258.9
+     - 146.9
      - 0
      - 0
    * - rst_n
      - clk
-     - 486
-     - 236.9 / 254.1 / 282.0
-     - 132.9 / 146.0 / 158.0
-     - 45.2
-     - 25.1
+     - 836
+     - 234.6 / 260.3 / 279.3
+     - 137.4 / 150.3 / 162.1
+     - 44.7
+     - 24.7
    * - all
      - clk
-     - 3,786
-     - 236.9 / 254.9 / 282.0
-     - 132.9 / 146.9 / 158.0
-     - 45.2
-     - 25.1
+     - 4,136
+     - 234.6 / 260.2 / 279.3
+     - 137.4 / 150.1 / 163.5
+     - 44.7
+     - 26.1
    * - all
      - cfg_clk
      - 84
-     - 250.2 / 251.4 / 253.3
-     - 144.4 / 145.5 / 146.8
-     - 3.1
-     - 2.4
+     - 256.4 / 259.1 / 260.4
+     - 147.6 / 149.4 / 150.6
+     - 4.0
+     - 2.9
 
 Insertion is the rising clock arrival at the register's clock pin, counted from the clock
 port and taken midway between the early and the late arrival. The ``rst_n`` registers
@@ -370,7 +370,7 @@ Power grid
 The block is fed over its M9 supply straps, which are its supply pins, and the parent's
 grid lands on them. Each strap is 1.6 um wide and runs from y = 2.151 um to about
 y = 286.5 um. The straps come in sets of one VDD and one VSS strap, 2 um apart, so each
-VSS strap starts 3.6 um east of its VDD strap. In run full-7 the VDD straps start at
+VSS strap starts 3.6 um east of its VDD strap. In run full-9, as in full-7, the VDD straps start at
 x = 9.51, 31.01, 57.12, 72.48, 87.84, 103.2, 118.56, 133.92, 149.28, 170.528 and
 182.304 um, 11 of each net.
 
@@ -384,8 +384,8 @@ M8 straps run inside the block over the SRAMs only, and the block has no supply 
 M9.
 
 The specification gives the block 3% of the supply on each rail as its own share of the
-static drop, at the typical corner with 4 mW per SRAM. Run full-7 takes 2.48% (17.4 mV,
-VDD) and 2.37% (16.6 mV, VSS) of it in sign-off (run signoff-4, ir), so 0.52% of the
+static drop, at the typical corner with 4 mW per SRAM. Run full-9 takes 2.65% (18.6 mV,
+VDD) and 2.37% (16.6 mV, VSS) of it in sign-off (run signoff-9, ir), so 0.35% of the
 block's share is left. Sign-off held every M9 strap at the supply along its whole length.
 The drop of the parent's grid down to our straps adds to ours and is budgeted at the
 parent. A parent that feeds the straps at fewer points adds the drop along them, which is
@@ -397,7 +397,7 @@ Layers
 The abstract blocks M1 to M9 over the whole outline, so the parent routes no signal and no
 grid across the block. Only the pins are open, the signal pins on M4 and M5 at the edges
 and the supply straps on M9. Inside, signal wires run on M2 to M7 and the clock on M5 to
-M7. Sign-off found no signal wire on M1, M8 or M9 (run signoff-4, routing).
+M7. Sign-off found no signal wire on M1, M8 or M9 (run signoff-9, routing).
 
 SQ_DEPTH and credits
 ====================
@@ -505,7 +505,9 @@ layout in ports, pin shapes, pin order and outline, and ``make grade-views`` com
 abstract with 1.0's pin by pin (name, order, direction, layer and place), so the pin table
 above, the edges and the layers hold unchanged. Its placement, routing and clock tree are
 its own. The figures in this section come from the whole run signoff-6 (commit ``eedc872``),
-which rebuilt the layout of run g975-5 with the same figures.
+which rebuilt the layout of run g975-5 with the same figures. That layout carries the RTL
+from before the revision; the grade's layout of the revised RTL (g975-6) misses setup and
+is not signed off (README, Open and known limits).
 
 * ``clk`` has a period of 1.0256 ns and ``cfg_clk``, made inside as for 1.0, 2.0512 ns.
   ``div_phase`` keeps its rule. The multicycle of the ``cfg_`` ports stays 2 for setup and
@@ -533,9 +535,8 @@ Compact derivative (release 1.3)
 Release 1.3 is the 900 MHz block in a smaller slot of the same 2:3 shape, for cores whose
 floorplan gives the slice less room. Its clocks, resets, port budgets, multicycles, grid
 layers, blocked layers and views are those of release 1.0 above; the outline and the pin
-positions are its own. The figures in this section come from the layout of run compact-2
-after its ECO, as rebuilt and signed off by the whole run signoff-8 (commit ``822d062``) and
-by the release run release-4 (commit ``dc29f0b``), which gave the same figures.
+positions are its own. The figures in this section come from the layout of run compact-4
+(the revised RTL, after its ECO) and its sign-off run signoff-9 (commit ``d097164``).
 
 * The die is 172.692 x 258.93 um (44,715.1 um2, 80.0% of 1.0's 55,922.6 um2), with the long
   edge on the west. The core is 168.372 x 254.61 um (3,118 sites by 943 rows) inside a
@@ -551,14 +552,14 @@ by the release run release-4 (commit ``dc29f0b``), which gave the same figures.
   the L2 pins of the east edge lie between 2.99 and 126.54 um at 0.24 um pitch, below the
   store pipe's tag SRAMs, which stand flush with the north-east corner and block M4 there,
   and the translation ports of the north edge each sit just west of their tag copy.
-* Insertion at the port registers of ``clk``: 251.9 to 303.2 ps at SS (mean 272.4 ps,
-  skew 51.3 ps) and 143.3 to 178.8 ps at FF, within the 350 ps cap and 80 ps skew;
-  ``cfg_clk`` 264.1 to 266.4 ps at SS. Sign-off reads the port registers within 24.7 ps of
+* Insertion at the port registers of ``clk``: 251.0 to 319.5 ps at SS (mean 274.3 ps,
+  skew 68.5 ps) and 144.4 to 188.8 ps at FF, within the 350 ps cap and 80 ps skew;
+  ``cfg_clk`` 265.2 to 269.5 ps at SS. Sign-off reads the port registers within 42.3 ps of
   their mean at SS (bar 55.6 ps). The parent's tree for the derivative allows for
   these.
 * The static drop with 4 mW per SRAM is 2.93% on VDD, at bank 7's SRAM in the south-east,
-  and 2.37% on VSS, within the 3%. The block draws 159.8 mW in the workload run at TT, as
-  1.0 does (``runs/power-3.rst``).
+  and 2.37% on VSS, within the 3%. The block draws 160.8 mW in the workload run at TT
+  (1.0: 160.0 mW).
 * The views come from ``make compact-views`` into ``build/flow/views_compact``, the same
   files as for 1.0, and the manifest names the derivative, its ID value and its layout run.
 * The ID register reads 0x4C53_5504.

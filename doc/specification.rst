@@ -701,8 +701,8 @@ Floorplan of the compact derivative
 Release 1.3 is the block of release 1.0 in a slot of the same 2:3 shape with at most 80% of
 1.0's die, 44,738 um2. Its outline is set in whole sites and rows rather than by a target
 utilization, and its floorplan step stops when the die would exceed that area or leave a
-height over width of 1.47 to 1.53. The frozen netlist then fills 66.5% of the core, and the
-floorplan check holds the derivative to 65.5 to 74.5% (release 1.0 keeps 53%, checked at 52 to
+height over width of 1.47 to 1.53. The frozen netlist filled 66.5% of the core, the revised
+RTL's placed layout fills 69.6% (compact-4), and the floorplan check holds the derivative to 65.5 to 74.5% (release 1.0 keeps 53%, checked at 52 to
 61%).
 
 .. list-table::
