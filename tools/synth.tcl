@@ -37,7 +37,19 @@ read_sdc -read_dir $::env(SYNTH_SDC_DIR) $::env(SYNTH_SDC)
 
 # Port budgets count from the mean clock arrival at the registers, so the clocks are taken as ideal here.
 # Without this, the estimated tree depth would be added to every input budget and taken from every output's.
-set_clock_latency 0 [all_clocks]
+#
+# With SYNTH_GATE_TREE_LATENCY set (ps), the estimate also counts a clock tree behind each clock gate, of that
+# delay for up to 35 registers and 0.4 of it more for each doubling of their number, so that the gate's
+# clock pin arrives ahead of its registers by about as much as the layout's tree puts it there, and the
+# gate's enable is built for the time that is really left. gatesyn counts that tree only where the clocks'
+# given latency is above 0 (help set_layout_estimate, figure latency), so the clocks then take 1 ps, which
+# moves the port budgets by that 1 ps.
+if {[info exists ::env(SYNTH_GATE_TREE_LATENCY)] && $::env(SYNTH_GATE_TREE_LATENCY) ne ""} {
+  set_clock_latency 1 [all_clocks]
+  set_layout_estimate -figures [list latency $::env(SYNTH_GATE_TREE_LATENCY)]
+} else {
+  set_clock_latency 0 [all_clocks]
+}
 
 # BUILD
 synthesize -effort $::env(SYNTH_EFFORT) -stages $out/stages
