@@ -61,10 +61,25 @@ ifeq ($(filter $(SYNTH_DIR),$(GRADE_TRIAL_SYNTH_DIR) $(GRADE_SYNTH_DIR)),)
 $(GRADE_TRIAL_SYNTH_DIR)/$(TOP).v: $(GRADE_DESIGN)
 	$(MAKE) --no-print-directory synth SYNTH_DIR=$(GRADE_TRIAL_SYNTH_DIR) SYNTH_RTL_FILES='$(GRADE_RTL_FILES)'
 
-$(GRADE_SYNTH_DIR)/$(TOP).v: $(GRADE_DESIGN) $(GRADE_FUNC_SDC)
+$(GRADE_SYNTH_DIR)/$(TOP).v: $(GRADE_DESIGN) $(GRADE_FUNC_SDC) tools/synth.tcl $(GRADE_DIR)/synth_settings.txt
 	$(MAKE) --no-print-directory synth SYNTH_DIR=$(GRADE_SYNTH_DIR) SYNTH_RTL_FILES='$(GRADE_RTL_FILES)' \
-	  FUNC_SDC=$(GRADE_FUNC_SDC)
+	  FUNC_SDC=$(GRADE_FUNC_SDC) SYNTH_GATE_TREE_LATENCY=$(GRADE_GATE_TREE_LATENCY)
 endif
+
+# The grade's synthesis counts the clock tree behind each clock gate, 70 ps for up to 35 registers and more
+# for more. On the RTL revision without it (g975-6), the store queue's address gates, 85 registers each, were
+# clocked 110 to 150 ps ahead of their registers at SS, and their enables from cmp_flush_sqid missed by up
+# to 16.6 ps after the timing ECO; synthesis had taken those enables to have that time more. The setting
+# restarts the grade's synthesis when it changes.
+GRADE_GATE_TREE_LATENCY = 70
+
+$(GRADE_DIR)/synth_settings.txt: FORCE
+	@mkdir -p $(@D)
+	@echo "SYNTH_GATE_TREE_LATENCY=$(GRADE_GATE_TREE_LATENCY)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+.PHONY: FORCE
+FORCE:
 
 # LAYOUT OF THE TRIAL
 # The trial netlist through placement with release 1.0's floorplan and settings, against the grade's
