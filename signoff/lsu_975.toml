@@ -25,7 +25,7 @@ sdc = ["constraints/lsu_shift.sdc"]
 # SCAN LOCKUP
 [[allow]]
 what = "latch"
-names = ["scan_lockup_4"]
+names = ["scan_lockup_0"]
 reason = "lockup latch where the scan chain passes from the cfg_clk flops to the clk flops"
 
 # THE SLOT OF RELEASE 1.0
