@@ -22,20 +22,21 @@ lsu_975,bench_cycles,5630
 lsu_975,bench_load_to_use_cycles,8
 lsu_975,bench_loads_per_cycle,2
 lsu_975,bench_offset_loads_per_cycle,1.6
+lsu_975,bench_stores_per_cycle,1
 lsu_975,bench_stream_from_ns,1572.9
 lsu_975,bench_stream_to_ns,3635.1
-lsu_975,cell_area_um2,8895.62
+lsu_975,cell_area_um2,9501.33
 lsu_975,core_area_um2,53857.4
 lsu_975,die_area_um2,55922.6
 lsu_975,excepted_endpoints,0
 lsu_975,exceptions,2
-lsu_975,hold_slack_ns,0.008807
+lsu_975,hold_slack_ns,0.008222
 lsu_975,period_ns,1.0256
-lsu_975,power_mw,173.063
-lsu_975,setup_slack_ns,0.003291
-lsu_975,synth_cells,48001
-lsu_975,timed_endpoints,48520
-lsu_975,wire_length_um,860809
+lsu_975,power_mw,173.283
+lsu_975,setup_slack_ns,0.00477
+lsu_975,synth_cells,49846
+lsu_975,timed_endpoints,52150
+lsu_975,wire_length_um,901991
 lsu_compact,bench_cycles,5630
 lsu_compact,bench_load_to_use_cycles,8
 lsu_compact,bench_loads_per_cycle,2
