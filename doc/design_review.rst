@@ -10,8 +10,8 @@ layout, DR-22 from the same review of the ECO for release 1.1, and DR-23 to DR-2
 review of the plan and limits of the 975 MHz speed grade (release 1.2). DR-29 to DR-31 are
 the closure steps of that grade which changed the design, each with the report that gave
 its reason. DR-32 to DR-36 come from a review of the plan of the compact derivative
-(release 1.3), and DR-37 to DR-40 are its closure steps that changed the design. DR-41 and
-DR-42 are closure steps of the layouts of the RTL revision. Runs are named by the testbench's ``+test`` name. The fixes are part of
+(release 1.3), and DR-37 to DR-40 are its closure steps that changed the design. DR-41 to
+DR-43 are closure steps of the layouts of the RTL revision. Runs are named by the testbench's ``+test`` name. The fixes are part of
 *Gallinule-LSU specification* and *Gallinule-LSU interface*.
 
 .. list-table::
@@ -406,3 +406,16 @@ DR-42 are closure steps of the layouts of the RTL revision. Runs are named by th
      - The ECO's slew repair (``flow/timing_eco.tcl``) lifts the case analysis on
        ``scan_en``, as the clock tree stage does for its own repair (compact-4).
      - runs/signoff-9.rst; electrical check of the derivative's sign-off on compact-3
+   * - DR-43
+     - Speed grade on the RTL revision: the store queue's address clock gate enables from
+       ``cmp_flush_sqid`` missed setup by up to 16.6 ps at SS after the timing ECO (g975-6).
+       Each gate was clocked 110 to 150 ps ahead of its 85 registers, and synthesis, which
+       took the clocks as ideal at every pin, had given those enables that time more and
+       built the flush compare for area.
+     - high
+     - The grade's synthesis counts a clock tree behind each clock gate (70 ps for up to 35
+       registers, more for more; ``SYNTH_GATE_TREE_LATENCY`` in ``mk/grade.mk``), so that the
+       enables are built for the time left: -4.2 ps at global route and +4.0 ps after the
+       timing ECO, port registers of ``clk`` spread over 73.9 ps (g975-7). The other releases do not
+       set it and their netlists are unchanged.
+     - runs/g975-7.rst; timing check of the grade's sign-off in signoff-10

@@ -504,10 +504,8 @@ drops into the slot of the 900 MHz part. Its sign-off holds it to release 1.0's 
 layout in ports, pin shapes, pin order and outline, and ``make grade-views`` compares its
 abstract with 1.0's pin by pin (name, order, direction, layer and place), so the pin table
 above, the edges and the layers hold unchanged. Its placement, routing and clock tree are
-its own. The figures in this section come from the whole run signoff-6 (commit ``eedc872``),
-which rebuilt the layout of run g975-5 with the same figures. That layout carries the RTL
-from before the revision; the grade's layout of the revised RTL (g975-6) misses setup and
-is not signed off (README, Open and known limits).
+its own. The figures in this section come from the grade's layout of the revised RTL, run
+g975-7 (after its timing ECO), and the whole run signoff-10 (commit ``58cadf4``).
 
 * ``clk`` has a period of 1.0256 ns and ``cfg_clk``, made inside as for 1.0, 2.0512 ns.
   ``div_phase`` keeps its rule. The multicycle of the ``cfg_`` ports stays 2 for setup and
@@ -518,12 +516,12 @@ is not signed off (README, Open and known limits).
   (49.95%), 563.06 ps for the L2 (54.9%), and 923.04 ps for AXI4-Lite (45% of ``cfg_clk``),
   each counted from the mean clock arrival at the port registers, as for 1.0. Scan shift
   is unchanged (10 ns, 40%).
-* Insertion at the port registers of ``clk``: 235.6 to 297.9 ps at SS (mean 262.7 ps,
-  spread 62.4 ps) and 134.2 to 180.3 ps at FF, within the 350 ps cap and the 80 ps skew.
-  Sign-off reads the port registers within 33.2 ps of their mean at SS (bar 51.3 ps).
-  ``cfg_clk``: 254.4 to 261.4 ps at SS. The parent's tree for the grade allows for these.
+* Insertion at the port registers of ``clk``: 229.8 to 303.7 ps at SS (mean 257.3 ps,
+  spread 73.9 ps) and 132.6 to 177.5 ps at FF, within the 350 ps cap and the 80 ps skew.
+  Sign-off reads the port registers within 44.4 ps of their mean at SS (bar 51.3 ps).
+  ``cfg_clk``: 253.3 to 254.6 ps at SS. The parent's tree for the grade allows for these.
 * The static drop with 4.34 mW per SRAM is 2.69% on VDD and 2.57% on VSS, within the 3%.
-  The block draws 173.1 mW in the workload run at TT, against 159.7 mW for 1.0 at 900 MHz.
+  The block draws 173.3 mW in the workload run at TT, against 160.0 mW for 1.0 at 900 MHz.
 * The grade's views come from ``make grade-views`` into ``build/flow/views_975``, the same
   files as for 1.0, with the Liberty at 975 MHz; its manifest names the grade, its ID
   value, its layout run and the timing ECO on it.
