@@ -67,3 +67,4 @@ g975-6,patched RTL revision (ID revision 3); 975 MHz synthesis; the grade's sett
 signoff-9,RTL revision for full-9; its patched copies for eco-3 and compact-4,sign-off of 1.0 1.1 and 1.3 with --record in the working build (all three SIGNOFF PASS),12.3,0.0,6.0,not recorded,0,30250,56,signoff-9.rst
 g975-7,patched RTL revision (ID revision 3); 975 MHz synthesis counting the clock tree behind clock gates; the grade's settings,timing ECO and final (our grouping),4.0,0.0,8.7,not recorded,0,30355,56,g975-7.rst
 signoff-10,RTL revision for full-9; its patched copies for eco-3 g975-7 and compact-4,whole sign-off of the four with --record from a clean clone (all four SIGNOFF PASS; lock N/A outside the project folder; figures of g975-7),4.8,0.0,8.2,not recorded,0,30355,56,signoff-10.rst
+release-5,RTL revision for full-9; its patched copies for eco-3 g975-7 and compact-4,whole sign-off of the four with --release (all four SIGNOFF PASS; lock and record compared; figures as in signoff-10),4.8,0.0,8.2,not recorded,0,30355,56,release-5.rst
