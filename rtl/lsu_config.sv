@@ -84,14 +84,15 @@ module lsu_config
 
   // CORE-DOMAIN HOLD
   // Events and the injection pulse of a cycle that does not end on a cfg_clk edge wait here for
-  // the next edge, which ends the following cycle. A core reset at that edge still lets it capture them.
+  // the next edge, which ends the following cycle. The hold is cleared only while both resets are
+  // low, so a core reset alone never drops what waits in it.
   logic         held_valid;
   logic [1:0]   held_count;
   logic         held_done;
   error_info_t  held_first;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n && !cfg_reset_q) begin
       held_valid <= 1'b0;
       held_count <= '0;
       held_done <= 1'b0;

@@ -779,6 +779,42 @@
       wait_idle();
     end
 
+    // A lookup that finds a flipped parity bit in cycle k-3 has its event at the edge ending k-1,
+    // before the core reset, so the event is logged in both cfg_clk phases.
+    for (int phase = 0; phase < 2; phase++) begin
+      int count_after;
+      int presented;
+      int set;
+      set = 44 + phase;
+      model.mark_parity_set(set);
+      wait_idle();
+      l2.hold_refills = 1;
+      op = load(va(6 + phase, set * 64), 7, 0, 1);
+      wait_miss_taken(line_of(6 + phase, set * 64));
+      wait_cycles(8);
+      cfg_write(REG_INJECT, 32'h1);
+      l2.hold_refills = 0;
+      wait_done(op);
+      wait_cycles(10);
+      cfg_expect(REG_INJECT, 32'h0);
+      error_count(count_before);
+      while (cycle[0] != phase)
+        wait_cycles(1);
+      op = load(va(6 + phase, set * 64 + 8), 7, 0, 0);
+      wait_cycles(1);
+      presented = cycle;
+      if (op.present_count != 1)
+        lsu_report::fail("bench: the load on the flipped copy was not presented in the cycle after its dispatch");
+      wait_cycles(2);
+      core_reset(3);
+      wait_idle();
+      error_count(count_after);
+      if (count_after != count_before + 1)
+        lsu_report::fail($sformatf("lookup of a flipped way in cycle %0d, core reset from cycle %0d (%0s): %0d events logged, expected 1",
+                                   presented, presented + 3, (presented + 3) % 2 == 0 ? "edge ending it a cfg_clk edge" : "no cfg_clk edge at its end",
+                                   count_after - count_before));
+    end
+
     // both resets together, then an access in the first cycle after them
     core.set_reset(0, cycle + 1);
     axi.reset_request = 1;
