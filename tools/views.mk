@@ -12,7 +12,7 @@ VIEW_LEFS = $(call flow_variable,TECH_LEF) $(call flow_variable,SC_LEF) $(call f
 mode_sdc = $(abspath $(if $(filter shift,$(1)),$(SHIFT_SDC),$(FUNC_SDC)))
 
 # The run that made the layout, and the ECO that changed it, for the manifest: make views LAYOUT_RUN=full-10
-LAYOUT_RUN ?= full-9
+LAYOUT_RUN ?= full-10
 LAYOUT_ECO ?=
 LAYOUT_GRADE ?=
 
