@@ -90,6 +90,52 @@ proc minus {list others} {
   return $kept
 }
 
+# A pin of a load term whose net another pin of the term also takes, or "".
+proc repeated_pin {term} {
+  set seen {}
+  foreach pin $term {
+    set net [lindex $pin 1]
+    if {$net in $seen} { return [lindex $pin 0] }
+    lappend seen $net
+  }
+  return ""
+}
+
+proc nand_master {count} {
+  if {$count == 2} { return NAND2xp33_ASAP7_75t_R }
+  if {$count == 3} { return NAND3xp33_ASAP7_75t_R }
+  error "eco: no NAND cell for a select term of $count nets"
+}
+
+proc nand_connections {select} {
+  set connections {}
+  foreach pin [lrange {A B C} 0 [expr {[llength $select] - 1}]] net $select { lappend connections $pin $net }
+  return $connections
+}
+
+# An AND-OR cell with the select nets on its A pins and the value's own pins' nets on its B pins, the
+# first value pin that it feeds, its connections, and the other value pins that take the enable.
+proc and_or_cell {select term enable bit} {
+  set value_pins {}
+  set enable_net ""
+  foreach pin $term {
+    if {[source_net [lindex $pin 1]] != $enable} { lappend value_pins $pin } else { set enable_net [lindex $pin 1] }
+  }
+  set master "AO[llength $select][llength $value_pins]"
+  set masters {AO21 AO21x1 AO22 AO22x1 AO31 AO31x2 AO32 AO32x1 AO33 AO33x2}
+  if {![dict exists $masters $master]} { error "eco: bit $bit has no AND-OR cell for $master" }
+  set master "[dict get $masters $master]_ASAP7_75t_R"
+  set connections {}
+  foreach pin [lrange {A1 A2 A3} 0 [expr {[llength $select] - 1}]] net $select { lappend connections $pin $net }
+  set b_pins {B1 B2 B3}
+  if {[llength $value_pins] == 1} { set b_pins {B} }
+  foreach pin [lrange $b_pins 0 [expr {[llength $value_pins] - 1}]] value_pin $value_pins {
+    lappend connections $pin [lindex $value_pin 1]
+  }
+  set extra [lmap value_pin [lrange $value_pins 1 end] {list [lindex $value_pin 0] $enable_net}]
+  return [list $master [lindex [lindex $value_pins 0] 0] $connections $extra]
+}
+
 # CHANGED REGISTERS
 # The comparison of the released netlist with the patched one lists the read-data registers whose next
 # state differs. They must be exactly the bits in which the two ID values differ.
@@ -132,10 +178,17 @@ foreach bit $bits {
 
   set replaces 0
   if {(($id_new >> $bit) & 1) == 0} {
-    # value & ~(s1 & s2) = value & (~s1 | ~s2), with each ~s taken from the input of the inverter that drives s
     set inputs [lmap net $select {inverter_input $net}]
-    if {[llength $select] != 2 || [llength $own] == 0} { error "eco: bit $bit has no two-input clear" }
-    if {"NULL" ni $inputs} {
+    if {[llength $select] != 2 || [llength $own] == 0} {
+      # Where the select term is not two nets, and the load term takes one net at two pins, the
+      # second pin takes the inverse of the select term: value & enable & ~(s1 & ... & sn), one NAND cell.
+      set patch_pin [repeated_pin $term]
+      if {$patch_pin eq ""} { error "eco: bit $bit has no two-input clear and no repeated pin" }
+      set master [nand_master [llength $select]]
+      set connections [nand_connections $select]
+      set replaces 1
+    } elseif {"NULL" ni $inputs} {
+      # value & ~(s1 & s2) = value & (~s1 | ~s2), with each ~s taken from the input of the inverter that drives s
       set master OA21x2_ASAP7_75t_R
       set patched [lindex $own 0]
       set connections [list A1 [lindex $inputs 0] A2 [lindex $inputs 1] B]
@@ -159,18 +212,29 @@ foreach bit $bits {
   } else {
     # shared & own | shared & other = shared & (own | other), when one net of each term is its own
     set other [minus $select $shared]
-    if {[llength $own] != 1 || [llength $other] != 1} { error "eco: bit $bit has no two-input set" }
-    set master OR2x2_ASAP7_75t_R
-    set patched [lindex $own 0]
-    set connections [list B [lindex $other 0] A]
+    if {[llength $own] == 1 && [llength $other] == 1} {
+      set master OR2x2_ASAP7_75t_R
+      set patched [lindex $own 0]
+      set connections [list B [lindex $other 0] A]
+    } else {
+      # Otherwise one AND-OR cell takes the select nets as one product and the value's own pins as
+      # the other: (s1 & ... & sn | v1 & ... & vm) & enable. Its output replaces the first value pin,
+      # and the other value pins take the enable, which the term already has.
+      lassign [and_or_cell $select $term $enable $bit] master patch_pin connections extra
+      set replaces 1
+    }
   }
 
   # the pin's own net, which may be a buffered copy of the value, is the last input of the cell
-  foreach pin $term {
-    if {[source_net [lindex $pin 1]] == $patched} { set patch_pin [lindex $pin 0] }
+  if {![info exists patch_pin]} {
+    foreach pin $term {
+      if {[source_net [lindex $pin 1]] == $patched} { set patch_pin [lindex $pin 0] }
+    }
   }
   if {!$replaces} { lappend connections [$patch_pin getNet] }
-  lappend patches [list $bit $flop $patch_pin $master $connections]
+  if {![info exists extra]} { set extra {} }
+  lappend patches [list $bit $flop $patch_pin $master $connections $extra]
+  unset patch_pin extra
 }
 
 # SITES
@@ -227,7 +291,7 @@ set removed_fill 0
 set new_insts {}
 set touched_nets {}
 foreach patch $patches {
-  lassign $patch bit flop patch_pin master_name connections
+  lassign $patch bit flop patch_pin master_name connections extra
   set master [$db findMaster $master_name]
   if {$master == "NULL"} { error "eco: no master $master_name" }
   set fed [$patch_pin getInst]
@@ -252,6 +316,12 @@ foreach patch $patches {
   $patch_pin connect $output
   [$inst findITerm Y] connect $output
   lappend touched_nets $old_net $output
+  foreach pair $extra {
+    lassign $pair pin net
+    lappend touched_nets [$pin getNet] $net
+    $pin disconnect
+    $pin connect $net
+  }
   lappend new_insts $inst
   puts [format "eco: read_data\[%d\]: %s %s at (%.3f, %.3f) um drives %s/%s, was %s; %d fill cells removed" \
     $bit $master_name $name [expr {double($x) / [$block getDbUnitsPerMicron]}] [expr {double($y) / [$block getDbUnitsPerMicron]}] [$fed getName] \

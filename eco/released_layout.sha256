@@ -1,1 +1,1 @@
-beddda2c8d816843224806260bad1b7832a66d34544f9ccf6618ed1db46dc24f  6_final.def of layout full-9, release 1.0
+de8700d35511728a70e69f746754a83c3f417046e668f8ba1b053919ea057eb9  6_final.def of layout full-10, release 1.0

@@ -61,7 +61,7 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb $(FLOW_SETTINGS)/final.m
 	$(ECO_ORFS) do-gds
 
 # HAND-OFF VIEWS OF THE ECO LAYOUT
-ECO_LAYOUT_RUN ?= eco-3
+ECO_LAYOUT_RUN ?= eco-4
 
 .PHONY: eco-views
 
@@ -72,7 +72,7 @@ eco-views: $(ECO_RESULTS)/6_final.gds
 
 # START OF THE ECO
 # The ECO edits the released database, so the rebuilt 1.0 layout must be exactly the one that was
-# signed off as release 1.0 (layout full-9): its final DEF is compared with the digest of that one.
+# signed off as release 1.0 (layout full-10): its final DEF is compared with the digest of that one.
 ECO_START_DIGEST = eco/released_layout.sha256
 
 .PHONY: check-eco-start

@@ -32,7 +32,7 @@ start = "build/flow/results/asap7/lsu/base/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 
 # Each bit of the ID that changes is one read-data register whose new value is its old one with the ID
-# word's select term ANDed out (a bit cleared) or ORed in (a bit set): one cell in front of one pin.
+# word's select term ANDed out (a bit cleared) or ORed in (a bit set): one cell at one pin of its load term.
 # Release 1.1 changes bits 0 and 1, so two cells.
 [[goal]]
 figure = "cells_added"
@@ -46,11 +46,11 @@ max = 0
 figure = "cells_removed"
 max = 0
 
-# The cell that sets a bit reads one select net and the old value and drives a new net: 3 nets. The cell
-# that clears a bit reads the two inverse select nets and the old value (4 nets with its own), or, where a
-# select net has no inverse in the netlist, the two select nets and the two inputs of the OR of inverters
-# that made the old value, whose net loses that pin (6 nets). Layout full-8 takes the second: 3 + 6 nets,
-# one of them shared.
+# Layout full-10's select term is three nets, so the cell that clears bit 0 is a NAND of them at the
+# load term's second enable pin (the three select nets, the enable, which loses that pin, and the new
+# net: 5), and the cell that sets bit 1 is an AND-OR of the select nets and the two value nets, whose
+# first pin it takes while the second pin takes the enable (the two value nets and the new net beside
+# the five: 8).
 [[goal]]
 figure = "nets_rerouted"
 max = 8
