@@ -134,7 +134,7 @@ grade-cts grade-grt grade-route grade-final: $(GRADE_SYNTH_DIR)/$(TOP).v
 # abstract must have 1.0's pins: the same names, order, layers and places.
 GRADE_RESULTS = $(FLOW_BUILD)/results/asap7/$(TOP)/$(GRADE_VARIANT)
 GRADE_VIEWS = $(FLOW_BUILD)/views_975
-GRADE_LAYOUT_RUN ?= g975-7
+GRADE_LAYOUT_RUN ?= g975-8
 GRADE_ID = $(call id_value,$(GRADE_SOURCE)/rtl/lsu_config.sv)
 
 .PHONY: grade-views check-grade-abstract check-grade-abstract-faults grade-checks
