@@ -35,6 +35,8 @@ SYNTH_RTL_FILES ?= $(RTL_FILES)
 SQ_DEPTH ?=
 # The clock tree delay (ps) that synthesis counts behind each clock gate (tools/synth.tcl); empty for none.
 SYNTH_GATE_TREE_LATENCY ?=
+# A file that holds the caller's synthesis settings, so that synthesis runs again when they change.
+SYNTH_SETTINGS_FILE ?=
 
 synth_environment = \
   SYNTH_TOP='$(TOP)' SYNTH_RTL='$(SYNTH_RTL_FILES)' SYNTH_SDC='$(FUNC_SDC)' SYNTH_SDC_DIR=/opt/signoff \
@@ -44,7 +46,7 @@ synth_environment = \
   SYNTH_PARAMETERS='$(if $(SQ_DEPTH),SQ_DEPTH=$(SQ_DEPTH))' SYNTH_GATE_TREE_LATENCY='$(SYNTH_GATE_TREE_LATENCY)'
 
 # SYNTHESIS
-$(SYNTH_DIR)/$(TOP).v: $(SYNTH_RTL_FILES) $(FUNC_SDC) tools/synth.tcl
+$(SYNTH_DIR)/$(TOP).v: $(SYNTH_RTL_FILES) $(FUNC_SDC) tools/synth.tcl $(SYNTH_SETTINGS_FILE)
 	@mkdir -p $(@D)
 	@echo "synthesis of $(TOP) into $@"
 	@$(synth_environment) SYNTH_OUT='$(@D)' SYNTH_KEEP_UNITS=0 \
