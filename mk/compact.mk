@@ -58,13 +58,27 @@ check-compact-bench-faults: $(COMPACT_DESIGN)
 	done; exit $$status
 
 # SYNTHESIS OF THE DERIVATIVE
-# Release 1.0's synthesis (its 900 MHz constraints) of the patched copy: the frozen netlist with the new ID.
+# Release 1.0's synthesis (its 900 MHz constraints) of the patched copy, counting the clock tree behind each
+# clock gate as the grade's does: 70 ps for up to 35 registers and more for more. Without it, on the revised
+# RTL of the core-domain error hold, the store queue's address gates were clocked about 130 ps ahead of
+# their registers at SS and their enables from cmp_flush_sqid missed by up to 25.2 ps after the timing ECO
+# (compact-5), since synthesis had taken them to have that time more. The setting restarts the
+# derivative's synthesis when it changes.
+COMPACT_GATE_TREE_LATENCY = 70
+
 compact-synth: $(COMPACT_SYNTH_DIR)/$(TOP).v
 
 ifneq ($(SYNTH_DIR),$(COMPACT_SYNTH_DIR))
-$(COMPACT_SYNTH_DIR)/$(TOP).v: $(COMPACT_DESIGN)
-	$(MAKE) --no-print-directory synth SYNTH_DIR=$(COMPACT_SYNTH_DIR) SYNTH_RTL_FILES='$(COMPACT_RTL_FILES)'
+$(COMPACT_SYNTH_DIR)/$(TOP).v: $(COMPACT_DESIGN) tools/synth.tcl $(COMPACT_DIR)/synth_settings.txt
+	$(MAKE) --no-print-directory synth SYNTH_DIR=$(COMPACT_SYNTH_DIR) SYNTH_RTL_FILES='$(COMPACT_RTL_FILES)' \
+	  SYNTH_GATE_TREE_LATENCY=$(COMPACT_GATE_TREE_LATENCY) \
+	  SYNTH_SETTINGS_FILE=$(COMPACT_DIR)/synth_settings.txt
 endif
+
+$(COMPACT_DIR)/synth_settings.txt: FORCE
+	@mkdir -p $(@D)
+	@echo "SYNTH_GATE_TREE_LATENCY=$(COMPACT_GATE_TREE_LATENCY)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # LAYOUT OF THE DERIVATIVE
 # A variant of the flow with its own settings (flow/compact/config.mk), scripts and pin order. The macro

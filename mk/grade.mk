@@ -63,7 +63,8 @@ $(GRADE_TRIAL_SYNTH_DIR)/$(TOP).v: $(GRADE_DESIGN)
 
 $(GRADE_SYNTH_DIR)/$(TOP).v: $(GRADE_DESIGN) $(GRADE_FUNC_SDC) tools/synth.tcl $(GRADE_DIR)/synth_settings.txt
 	$(MAKE) --no-print-directory synth SYNTH_DIR=$(GRADE_SYNTH_DIR) SYNTH_RTL_FILES='$(GRADE_RTL_FILES)' \
-	  FUNC_SDC=$(GRADE_FUNC_SDC) SYNTH_GATE_TREE_LATENCY=$(GRADE_GATE_TREE_LATENCY)
+	  FUNC_SDC=$(GRADE_FUNC_SDC) SYNTH_GATE_TREE_LATENCY=$(GRADE_GATE_TREE_LATENCY) \
+	  SYNTH_SETTINGS_FILE=$(GRADE_DIR)/synth_settings.txt
 endif
 
 # The grade's synthesis counts the clock tree behind each clock gate, 70 ps for up to 35 registers and more
