@@ -127,7 +127,7 @@ COMPACT_PIN_ORDER = flow/compact/pin_order_$(COMPACT_ARRANGEMENT).txt
 COMPACT_FINAL_VARIANT ?= $(COMPACT_VARIANT)e
 COMPACT_FINAL_RESULTS = $(FLOW_BUILD)/results/asap7/$(TOP)/$(COMPACT_FINAL_VARIANT)
 COMPACT_VIEWS = $(FLOW_BUILD)/views_compact
-COMPACT_LAYOUT_RUN ?= compact-5
+COMPACT_LAYOUT_RUN ?= compact-6
 COMPACT_ID = $(call id_value,$(COMPACT_SOURCE)/rtl/lsu_config.sv)
 
 .PHONY: compact-views compact-checks compact-picture compact-pin-table compact-pin-table-check
