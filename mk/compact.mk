@@ -59,11 +59,11 @@ check-compact-bench-faults: $(COMPACT_DESIGN)
 
 # SYNTHESIS OF THE DERIVATIVE
 # Release 1.0's synthesis (its 900 MHz constraints) of the patched copy, counting the clock tree behind each
-# clock gate as the grade's does: 70 ps for up to 35 registers and more for more. Without it, on the revised
-# RTL of the core-domain error hold, the store queue's address gates were clocked about 130 ps ahead of
-# their registers at SS and their enables from cmp_flush_sqid missed by up to 25.2 ps after the timing ECO
-# (compact-5), since synthesis had taken them to have that time more. The setting restarts the
-# derivative's synthesis when it changes.
+# clock gate as the grade's does: 70 ps for up to 35 registers and more for more. The store queue's address
+# gates are clocked 110 to 160 ps ahead of their 85 registers at SS (compact-6), and without the setting,
+# on the revised RTL of the core-domain error hold, their enables from cmp_flush_sqid missed by up to
+# 25.2 ps after the timing ECO (compact-5), since synthesis had taken them to have that time more. The
+# setting restarts the derivative's synthesis when it changes.
 COMPACT_GATE_TREE_LATENCY = 70
 
 compact-synth: $(COMPACT_SYNTH_DIR)/$(TOP).v
