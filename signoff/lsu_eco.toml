@@ -50,7 +50,8 @@ max = 0
 # load term's second enable pin (the three select nets, the enable, which loses that pin, and the new
 # net: 5), and the cell that sets bit 1 is an AND-OR of the select nets and the two value nets, whose
 # first pin it takes while the second pin takes the enable (the two value nets and the new net beside
-# the five: 8).
+# the five: 8). The router also moves one neighbouring net whose M2 wire crossed the AND-OR cell's pins
+# in the fill site (net1407 on eco-4): 9.
 [[goal]]
 figure = "nets_rerouted"
-max = 8
+max = 9
