@@ -11,7 +11,7 @@ review of the plan and limits of the 975 MHz speed grade (release 1.2). DR-29 to
 the closure steps of that grade which changed the design, each with the report that gave
 its reason. DR-32 to DR-36 come from a review of the plan of the compact derivative
 (release 1.3), and DR-37 to DR-40 are its closure steps that changed the design. DR-41 to
-DR-43 are closure steps of the layouts of the RTL revision. Runs are named by the testbench's ``+test`` name. The fixes are part of
+DR-44 are closure steps of the layouts of the RTL revision. Runs are named by the testbench's ``+test`` name. The fixes are part of
 *Gallinule-LSU specification* and *Gallinule-LSU interface*.
 
 .. list-table::
@@ -419,3 +419,15 @@ DR-43 are closure steps of the layouts of the RTL revision. Runs are named by th
        timing ECO, port registers of ``clk`` spread over 73.9 ps (g975-7). The other releases do not
        set it and their netlists are unchanged.
      - runs/g975-7.rst; timing check of the grade's sign-off in signoff-10
+   * - DR-44
+     - Derivative on the RTL with the revised error hold: its first layout there (compact-5)
+       missed setup by 25.2 ps at SS after the timing ECO, at 35 endpoints, the store queue's
+       address clock gate enables and hit flags from ``cmp_flush_sqid``. The layout clocks
+       each address gate 110 to 160 ps ahead of its 85 registers, while synthesis took the
+       clocks as ideal and gave the enables that time more.
+     - high
+     - The derivative's synthesis counts a clock tree behind each clock gate, as the
+       grade's does (``COMPACT_GATE_TREE_LATENCY`` 70 ps in ``mk/compact.mk``): +9.5 ps
+       setup at SS and +8.4 ps hold at FF after the timing ECO (compact-6, our grouping on
+       the flow's extraction). 1.0 does not set it.
+     - runs/compact-6.rst; timing check of the derivative's sign-off in signoff-11

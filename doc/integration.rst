@@ -9,21 +9,27 @@ on the south. These notes say what the parent must provide and what it can rely 
 port-level behaviour is specified in *Gallinule-LSU interface*.
 
 The block is 193.752 um wide and 288.63 um tall. The layout figures below come from the
-routed layout of run full-9 (release 1.0 on the revised RTL) and the views that ``make
+routed layout of run full-10 (release 1.0 on the revised RTL) and the views that ``make
 views`` built from it, and the sign-off figures from its sign-off run with ``--record``
-(signoff-9), which passed. The layout before the revision, full-7, had the same outline,
-pins, macros and grid.
+(signoff-11), which passed. The layouts before the two revisions, full-7 and full-9, had the
+same outline, pins, macros and grid.
 
-Release 1.1 is full-9 with one functional ECO, which sets the revision byte of the ID
+Release 1.1 is full-10 with one functional ECO, which sets the revision byte of the ID
 register (*Gallinule-LSU interface*, section Register map) and changes nothing else. Its
-sign-off compares it with full-9 and found the ports, pin shapes, pin order, outline,
-placement and clock tree unchanged, with two cells added in the sites of fill cells and
-eight nets routed again (run signoff-9). Every figure of these notes therefore holds for
-1.1 as well, and the own checks gave the same insertion delays on both layouts. The views
-handed over for 1.1 come from ``make eco-views``, and their manifest names the ECO and its
-layout run, eco-3.
+sign-off compares it with full-10 and found the ports, pin shapes, pin order, outline,
+placement and clock tree unchanged, with two cells added in the sites of fill cells (run
+signoff-11). The ECO edits eight nets; sign-off counts nine nets routed again, within the
+release's own ceiling of nine, since the router moves one neighbouring net, ``net1407``,
+whose M2 wire crossed the fill site of the new AND-OR cell, up off its pins.
 
-Run full-9 places the pins in the order of the table below. The floorplan check found every
+The sign-off figures of these notes are the same for both layouts, and the insertion
+reports of their views agree within 0.1 ps. On eco-4 the hand-off SDC of the shift mode at
+the fast corner counts from another register at the same mean arrival,
+``u_load_pipe1.error_event[9]`` (138.8 ps early, 160.3 ps late). The views handed over for
+1.1 come from ``make eco-views``, and their manifest names the ECO and its layout run,
+eco-4.
+
+Run full-10 places the pins in the order of the table below. The floorplan check found every
 port at its place in that order, and ``make views`` checked that the abstract lists the pins
 in the same order, each on its edge and layer.
 
@@ -148,7 +154,7 @@ late, and names the register nearest that mean as the reference. Each budget the
 from the reference register's arrival. The hand-off SDC states the same budgets as plain
 delays from the clock edge, so it needs nothing but the layout. Because the arrival
 differs by about 100 ps between the corners, there is one file per mode and corner. The
-arrivals of run full-9, from the flow's extraction:
+arrivals of run full-10, from the flow's extraction:
 
 .. list-table::
    :header-rows: 1
@@ -163,62 +169,63 @@ arrivals of run full-9, from the flow's extraction:
    * - func
      - slow
      - clk
-     - 264.7 ps
-     - ``u_store_queue.g_entry[3].data_q[91]``
-     - 245.0 ps, 284.4 ps
+     - 258.0 ps
+     - ``u_write_path.g_entry[1].block_q[38]``
+     - 239.2 ps, 276.8 ps
    * - func
      - slow
      - cfg_clk
-     - 259.0 ps
-     - ``u_config.held_address[7]``
-     - 240.3 ps, 277.8 ps
-   * - func
-     - fast
-     - clk
-     - 152.3 ps
-     - ``u_store_queue.g_forward[0].u_forward.stage6_select[143]``
-     - 141.5 ps, 163.2 ps
-   * - func
-     - fast
-     - cfg_clk
-     - 149.4 ps
-     - ``u_config.read_data[12]``
-     - 139.2 ps, 159.7 ps
-   * - shift
-     - slow
-     - clk
      - 264.6 ps
-     - ``u_write_path.entry_valid[1]``
-     - 245.5 ps, 283.8 ps
+     - ``u_config.held_address[2]``
+     - 246.2 ps, 283.1 ps
+   * - func
+     - fast
+     - clk
+     - 149.5 ps
+     - ``u_refill.row_error_event[3]``
+     - 138.6 ps, 160.4 ps
+   * - func
+     - fast
+     - cfg_clk
+     - 154.3 ps
+     - ``u_config.held_address[11]``
+     - 143.8 ps, 164.3 ps
+   * - shift
+     - slow
+     - clk
+     - 258.0 ps
+     - ``u_write_path.g_entry[4].data_q[120]``
+     - 239.8 ps, 276.3 ps
    * - shift
      - fast
      - clk
-     - 152.3 ps
-     - ``u_store_queue.g_forward[0].u_forward.stage5_behind[7]``
-     - 141.7 ps, 162.9 ps
+     - 149.6 ps
+     - ``u_write_path.g_entry[7].block_q[32]``
+     - 139.1 ps, 160.0 ps
 
 An input's maximum delay is its budget plus the late arrival, and its minimum delay is the
 early arrival. An output's maximum delay is its budget less the early arrival, and its
 minimum delay is the late arrival, negated. A delay on ``cfg_clk`` already counts from
 that clock's arrival at the divider's gate, so its numbers hold only the rest of the way.
 Its input delays are also widened by the gate's spread between early and late arrival
-(25.8 ps at the slow corner on full-9), which the timer credits back as common clock path.
-At the slow corner a 445 ps input budget on ``clk`` thus becomes 729.405 ps and a 445 ps
-output budget 200.033 ps.
+(20.4 ps at the slow corner on full-10), which the timer credits back as common clock path.
+At the slow corner a 445 ps input budget on ``clk`` thus becomes 721.804 ps and a 445 ps
+output budget 205.805 ps.
 
 A plain delay gets no credit for clock path that a port register shares with the
 reference register, so the hand-off SDC is stricter than our own at some ports, by up to
-25.8 ps at the slow corner on full-9 (the hold check of ``cfg_wready``). Sign-off's own
-extraction of full-9 puts the mean arrival at the port registers of ``clk`` at 266.9 ps (slow)
-and 153.9 ps (fast) (run signoff-9, clocks).
+20.4 ps at the slow corner on full-10 (the setup check of ``cfg_arready``). Sign-off's own
+extraction of full-10 puts the mean arrival at the port registers of ``clk`` at 258.9 ps
+(slow) and 150.5 ps (fast) (run signoff-11, clocks).
 
 ``make views`` checks each hand-off SDC against the mode's own constraints, on the same
 layout and corner, and fails when the copy sources a file, names sign-off's SDC procedures
 or an inner reference pin, differs in clocks, port delays, loads, drivers or exceptions, or
 leaves any port slack more lenient. The same check runs alone as ``make check-handoff-sdc
-CHECK_SDC=file CHECK_MODE=func CHECK_CORNER=slow``. On full-9 all four files pass, and
-the worst port slack under the functional hand-off SDC is +7.7 ps at the slow corner
-(``cfg_rst_n``, to the AXI4-Lite readies and valids that it gates).
+CHECK_SDC=file CHECK_MODE=func CHECK_CORNER=slow``. On full-10 all four files pass. The
+worst port slack under the functional hand-off SDC is +3.6 ps at the slow corner, a setup
+check from ``cfg_rst_n`` to ``cfg_arready``, one of the AXI4-Lite outputs that it gates. At
+the fast corner it is +3.0 ps, a hold check from ``cfg_rst_n`` to ``cfg_wready``.
 
 Insertion delay and skew
 ========================
@@ -233,7 +240,7 @@ group that faces it.
 ``make views`` writes the report for each corner (``lsu_insertion_slow.rpt``,
 ``lsu_insertion_fast.rpt``) from the routed layout and its extraction. A register counts
 for a group when it captures from one of the group's inputs or launches one of its
-outputs. The excerpt below is from the layout of run full-9, in ps.
+outputs. The excerpt below is from the layout of run full-10, in ps.
 
 .. list-table::
    :header-rows: 1
@@ -249,115 +256,115 @@ outputs. The excerpt below is from the layout of run full-9, in ps.
    * - iss_ld0
      - clk
      - 48
-     - 259.7 / 261.1 / 265.3
-     - 149.4 / 150.7 / 155.6
-     - 5.6
+     - 248.4 / 249.8 / 260.3
+     - 146.5 / 147.6 / 152.7
+     - 11.9
      - 6.2
    * - iss_ld1
      - clk
      - 48
-     - 255.6 / 257.2 / 267.1
-     - 149.2 / 150.7 / 156.1
-     - 11.5
-     - 6.9
+     - 245.4 / 247.1 / 260.8
+     - 144.4 / 145.9 / 153.1
+     - 15.5
+     - 8.8
    * - iss_st
      - clk
      - 47
-     - 254.3 / 257.0 / 267.1
-     - 146.0 / 148.4 / 156.0
-     - 12.8
-     - 10.1
+     - 242.1 / 245.5 / 256.5
+     - 139.7 / 143.0 / 151.1
+     - 14.4
+     - 11.4
    * - std
      - clk
      - 2,340
-     - 253.1 / 260.3 / 277.3
-     - 144.4 / 149.5 / 157.8
-     - 24.2
-     - 13.4
+     - 245.7 / 251.6 / 258.5
+     - 138.0 / 143.3 / 148.3
+     - 12.8
+     - 10.3
    * - res0
      - clk
      - 138
-     - 259.7 / 266.0 / 267.8
-     - 148.9 / 153.6 / 155.3
-     - 8.2
-     - 6.4
+     - 254.8 / 264.5 / 265.7
+     - 150.6 / 153.4 / 154.2
+     - 10.9
+     - 3.5
    * - res1
      - clk
      - 138
-     - 257.0 / 257.7 / 265.4
-     - 148.4 / 149.0 / 152.1
-     - 8.4
-     - 3.6
+     - 250.1 / 267.4 / 269.8
+     - 143.5 / 155.1 / 156.5
+     - 19.7
+     - 13.0
    * - xlt
      - clk
      - 120
-     - 243.3 / 253.2 / 260.8
-     - 142.0 / 147.9 / 151.6
-     - 17.5
-     - 9.7
+     - 245.0 / 250.1 / 255.7
+     - 144.3 / 148.3 / 151.0
+     - 10.7
+     - 6.7
    * - cmp
      - clk
      - 247
-     - 244.3 / 264.2 / 279.3
-     - 142.2 / 152.8 / 162.1
-     - 35.0
-     - 20.0
+     - 236.1 / 254.6 / 266.3
+     - 139.5 / 148.9 / 158.0
+     - 30.3
+     - 18.5
    * - l2
      - clk
      - 540
-     - 245.3 / 261.9 / 268.4
-     - 144.2 / 153.3 / 158.5
-     - 23.1
-     - 14.3
+     - 231.5 / 248.4 / 270.2
+     - 135.5 / 147.1 / 158.2
+     - 38.7
+     - 22.7
    * - cfg
      - cfg_clk
      - 84
-     - 256.4 / 259.1 / 260.4
-     - 147.6 / 149.4 / 150.6
-     - 4.0
-     - 2.9
+     - 260.4 / 264.6 / 266.7
+     - 151.4 / 154.3 / 155.8
+     - 6.4
+     - 4.4
    * - scan
      - cfg_clk
      - 1
-     - 259.5
-     - 149.8
+     - 264.5
+     - 153.9
      - 0
      - 0
    * - scan
      - clk
      - 15
-     - 256.3 / 261.5 / 278.4
-     - 145.5 / 150.7 / 163.5
-     - 22.2
-     - 18.0
+     - 245.9 / 262.1 / 299.2
+     - 141.0 / 151.2 / 168.2
+     - 53.3
+     - 27.3
    * - div_phase
      - clk
      - 1
-     - 258.9
-     - 146.9
+     - 254.8
+     - 150.6
      - 0
      - 0
    * - rst_n
      - clk
      - 836
-     - 234.6 / 260.3 / 279.3
-     - 137.4 / 150.3 / 162.1
-     - 44.7
-     - 24.7
+     - 234.0 / 253.1 / 275.1
+     - 134.6 / 147.8 / 158.2
+     - 41.1
+     - 23.7
    * - all
      - clk
-     - 4,136
-     - 234.6 / 260.2 / 279.3
-     - 137.4 / 150.1 / 163.5
-     - 44.7
-     - 26.1
+     - 4,137
+     - 231.5 / 252.1 / 299.2
+     - 134.6 / 145.4 / 168.2
+     - 67.7
+     - 33.7
    * - all
      - cfg_clk
      - 84
-     - 256.4 / 259.1 / 260.4
-     - 147.6 / 149.4 / 150.6
-     - 4.0
-     - 2.9
+     - 260.4 / 264.6 / 266.7
+     - 151.4 / 154.3 / 155.8
+     - 6.4
+     - 4.4
 
 Insertion is the rising clock arrival at the register's clock pin, counted from the clock
 port and taken midway between the early and the late arrival. The ``rst_n`` registers
@@ -368,11 +375,11 @@ Power grid
 ==========
 
 The block is fed over its M9 supply straps, which are its supply pins, and the parent's
-grid lands on them. Each strap is 1.6 um wide and runs from y = 2.151 um to about
-y = 286.5 um. The straps come in sets of one VDD and one VSS strap, 2 um apart, so each
-VSS strap starts 3.6 um east of its VDD strap. In run full-9, as in full-7, the VDD straps start at
-x = 9.51, 31.01, 57.12, 72.48, 87.84, 103.2, 118.56, 133.92, 149.28, 170.528 and
-182.304 um, 11 of each net.
+grid lands on them. Each strap is 1.6 um wide and runs from y = 2.151 um (2.12 um for six of
+the VSS straps) to about y = 286.5 um. The straps come in sets of one VDD and one VSS strap,
+2 um apart, so each VSS strap starts 3.6 um east of its VDD strap. In run full-10, as in
+full-9 and full-7, the VDD straps start at x = 9.51, 31.01, 57.12, 72.48, 87.84, 103.2,
+118.56, 133.92, 149.28, 170.528 and 182.304 um, 11 of each net.
 
 * Over the bank columns the sets are 15.36 um apart, one over each column and one over
   each channel between columns.
@@ -384,8 +391,8 @@ M8 straps run inside the block over the SRAMs only, and the block has no supply 
 M9.
 
 The specification gives the block 3% of the supply on each rail as its own share of the
-static drop, at the typical corner with 4 mW per SRAM. Run full-9 takes 2.65% (18.6 mV,
-VDD) and 2.37% (16.6 mV, VSS) of it in sign-off (run signoff-9, ir), so 0.35% of the
+static drop, at the typical corner with 4 mW per SRAM. Run full-10 takes 2.48% (17.4 mV,
+VDD) and 2.37% (16.6 mV, VSS) of it in sign-off (run signoff-11, ir), so 0.52% of the
 block's share is left. Sign-off held every M9 strap at the supply along its whole length.
 The drop of the parent's grid down to our straps adds to ours and is budgeted at the
 parent. A parent that feeds the straps at fewer points adds the drop along them, which is
@@ -397,7 +404,7 @@ Layers
 The abstract blocks M1 to M9 over the whole outline, so the parent routes no signal and no
 grid across the block. Only the pins are open, the signal pins on M4 and M5 at the edges
 and the supply straps on M9. Inside, signal wires run on M2 to M7 and the clock on M5 to
-M7. Sign-off found no signal wire on M1, M8 or M9 (run signoff-9, routing).
+M7. Sign-off found no signal wire on M1, M8 or M9 (run signoff-11, routing).
 
 SQ_DEPTH and credits
 ====================
@@ -505,7 +512,7 @@ layout in ports, pin shapes, pin order and outline, and ``make grade-views`` com
 abstract with 1.0's pin by pin (name, order, direction, layer and place), so the pin table
 above, the edges and the layers hold unchanged. Its placement, routing and clock tree are
 its own. The figures in this section come from the grade's layout of the revised RTL, run
-g975-7 (after its timing ECO), and the whole run signoff-10 (commit ``58cadf4``).
+g975-8 (after its timing ECO), and sign-off run signoff-11 (commit ``472ecbe``).
 
 * ``clk`` has a period of 1.0256 ns and ``cfg_clk``, made inside as for 1.0, 2.0512 ns.
   ``div_phase`` keeps its rule. The multicycle of the ``cfg_`` ports stays 2 for setup and
@@ -516,12 +523,12 @@ g975-7 (after its timing ECO), and the whole run signoff-10 (commit ``58cadf4``)
   (49.95%), 563.06 ps for the L2 (54.9%), and 923.04 ps for AXI4-Lite (45% of ``cfg_clk``),
   each counted from the mean clock arrival at the port registers, as for 1.0. Scan shift
   is unchanged (10 ns, 40%).
-* Insertion at the port registers of ``clk``: 229.8 to 303.7 ps at SS (mean 257.3 ps,
-  spread 73.9 ps) and 132.6 to 177.5 ps at FF, within the 350 ps cap and the 80 ps skew.
-  Sign-off reads the port registers within 44.4 ps of their mean at SS (bar 51.3 ps).
-  ``cfg_clk``: 253.3 to 254.6 ps at SS. The parent's tree for the grade allows for these.
+* Insertion at the port registers of ``clk``: 218.1 to 291.0 ps at SS (mean 253.5 ps,
+  spread 72.9 ps) and 124.3 to 175.8 ps at FF, within the 350 ps cap and the 80 ps skew.
+  Sign-off reads the port registers within 43.1 ps of their mean at SS (bar 51.3 ps).
+  ``cfg_clk``: 240.0 to 257.3 ps at SS. The parent's tree for the grade allows for these.
 * The static drop with 4.34 mW per SRAM is 2.69% on VDD and 2.57% on VSS, within the 3%.
-  The block draws 173.3 mW in the workload run at TT, against 160.0 mW for 1.0 at 900 MHz.
+  The block draws 173.5 mW in the workload run at TT, against 159.9 mW for 1.0 at 900 MHz.
 * The grade's views come from ``make grade-views`` into ``build/flow/views_975``, the same
   files as for 1.0, with the Liberty at 975 MHz; its manifest names the grade, its ID
   value, its layout run and the timing ECO on it.
@@ -533,8 +540,8 @@ Compact derivative (release 1.3)
 Release 1.3 is the 900 MHz block in a smaller slot of the same 2:3 shape, for cores whose
 floorplan gives the slice less room. Its clocks, resets, port budgets, multicycles, grid
 layers, blocked layers and views are those of release 1.0 above; the outline and the pin
-positions are its own. The figures in this section come from the layout of run compact-4
-(the revised RTL, after its ECO) and its sign-off run signoff-9 (commit ``d097164``).
+positions are its own. The figures in this section come from the layout of run compact-6
+(the revised RTL, after its ECO) and its sign-off run signoff-11 (commit ``472ecbe``).
 
 * The die is 172.692 x 258.93 um (44,715.1 um2, 80.0% of 1.0's 55,922.6 um2), with the long
   edge on the west. The core is 168.372 x 254.61 um (3,118 sites by 943 rows) inside a
@@ -550,14 +557,14 @@ positions are its own. The figures in this section come from the layout of run c
   the L2 pins of the east edge lie between 2.99 and 126.54 um at 0.24 um pitch, below the
   store pipe's tag SRAMs, which stand flush with the north-east corner and block M4 there,
   and the translation ports of the north edge each sit just west of their tag copy.
-* Insertion at the port registers of ``clk``: 251.0 to 319.5 ps at SS (mean 274.3 ps,
-  skew 68.5 ps) and 144.4 to 188.8 ps at FF, within the 350 ps cap and 80 ps skew;
-  ``cfg_clk`` 265.2 to 269.5 ps at SS. Sign-off reads the port registers within 42.3 ps of
+* Insertion at the port registers of ``clk``: 270.2 to 323.1 ps at SS (mean 286.2 ps,
+  skew 52.8 ps) and 151.4 to 187.1 ps at FF, within the 350 ps cap and 80 ps skew;
+  ``cfg_clk`` 270.8 to 299.4 ps at SS. Sign-off reads the port registers within 33.8 ps of
   their mean at SS (bar 55.6 ps). The parent's tree for the derivative allows for
   these.
 * The static drop with 4 mW per SRAM is 2.93% on VDD, at bank 7's SRAM in the south-east,
-  and 2.37% on VSS, within the 3%. The block draws 160.8 mW in the workload run at TT
-  (1.0: 160.0 mW).
+  and 2.37% on VSS, within the 3%. The block draws 160.4 mW in the workload run at TT
+  (1.0: 159.9 mW).
 * The views come from ``make compact-views`` into ``build/flow/views_compact``, the same
   files as for 1.0, and the manifest names the derivative, its ID value and its layout run.
 * The ID register reads 0x4C53_5504.

@@ -385,7 +385,8 @@ Configuration and error log
 
 The registers and the error log sit in the ``cfg_clk`` domain. Error events from the core
 are collected in a core-domain register and taken at the next ``cfg_clk`` edge, so none is
-lost. The parity inject request crosses the other way and is applied by the core to the
+lost. Only both resets together clear that register, so a core reset alone still lets an
+event that waits in it reach the log. The parity inject request crosses the other way and is applied by the core to the
 next tag write. Both crossings are synchronous and are timed as such, with no exception.
 
 Clocks and reset

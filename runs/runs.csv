@@ -68,3 +68,9 @@ signoff-9,RTL revision for full-9; its patched copies for eco-3 and compact-4,si
 g975-7,patched RTL revision (ID revision 3); 975 MHz synthesis counting the clock tree behind clock gates; the grade's settings,timing ECO and final (our grouping),4.0,0.0,8.7,not recorded,0,30355,56,g975-7.rst
 signoff-10,RTL revision for full-9; its patched copies for eco-3 g975-7 and compact-4,whole sign-off of the four with --record from a clean clone (all four SIGNOFF PASS; lock N/A outside the project folder; figures of g975-7),4.8,0.0,8.2,not recorded,0,30355,56,signoff-10.rst
 release-5,RTL revision for full-9; its patched copies for eco-3 g975-7 and compact-4,whole sign-off of the four with --release (all four SIGNOFF PASS; lock and record compared; figures as in signoff-10),4.8,0.0,8.2,not recorded,0,30355,56,release-5.rst
+full-10,RTL with the revised error hold,final (our grouping on the flow's extraction),20.8,0.0,7.8,not recorded,0,30268,56,signoff-11.rst
+eco-4,patched copy of the RTL with the revised error hold (ID revision 2) on full-10,ECO and final (sign-off figures; 2 cells and 9 nets routed again),21.4,0.0,4.4,not recorded,0,30269,56,signoff-11.rst
+g975-8,patched RTL with the revised error hold (ID revision 3); 975 MHz synthesis counting the clock tree behind clock gates; the grade's settings,timing ECO and final (our grouping),10.0,0.0,8.6,not recorded,0,30337,56,signoff-11.rst
+compact-5,patched RTL with the revised error hold (ID 0x4C53_5504); the derivative's settings unchanged,ECO and final (our grouping),-25.2,not recorded,not judged,not recorded,not recorded,not recorded,not recorded,compact-6.rst
+compact-6,as compact-5 with synthesis counting the clock tree behind clock gates (DR-44),ECO and final (our grouping),9.5,0.0,8.4,not recorded,0,30301,71,compact-6.rst
+signoff-11,RTL with the revised error hold for full-10; its patched copies for eco-4 g975-8 and compact-6,whole sign-off of the four with --record from a clean clone of 472ecbe (all four SIGNOFF PASS; lock compared; worst of the four),15.4,0.0,4.2,not recorded,0,30268,56,signoff-11.rst
